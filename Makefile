@@ -65,11 +65,12 @@ views: finish
 
 # Rebuild every stage from a clean build and run every sign-off check
 # The project's own checks run when their target exists, and either failure fails the target
+# The own checks run after the sign-off command, since the IR maps read its drop files.
 signoff: clean-flow
 	$(MAKE) views
 	status=0; \
-	if $(MAKE) -n signoff-checks >/dev/null 2>&1; then $(MAKE) signoff-checks || status=1; fi; \
 	signoff run signoff/htt.toml --out build/signoff/full || status=1; \
+	SIGNOFF_RUN=build/signoff/full $(MAKE) signoff-checks || status=1; \
 	exit $$status
 
 # The second run reads settings with a wrong routing layer and must fail
@@ -97,7 +98,7 @@ ci:
 # The project's own sign-off checks on the final database, netlist and GDS
 .PHONY: signoff-checks scan-shift clock-report check-tm2 xcheck-netlist
 signoff-checks:
-	scripts/signoff_checks.sh $(B)/final.odb "" $(B)/final.gds
+	SPEF=$(B)/views/htt_chip_slow.spef scripts/signoff_checks.sh $(B)/final.odb "" $(B)/final.gds
 
 scan-shift: place
 	scripts/scan_shift.sh $(B)/stitch.odb

@@ -327,6 +327,8 @@ proc report_clock_tree {file title} {
 }
 
 # Balance the leaf nets of rx_clk by chains of delay stages in front of the early sinks
+# Nets and buffers get different names, since SPEF cannot tell a net's node from a pin of a cell
+# with the same name.
 # The gated registers sit one gate below the free ones and the macros, so every leaf net whose
 # mean arrival lies more than half a stage below the target percentile gets a chain, in front of
 # its own sinks alone. The tx_clk pad moves with the transmit registers on its net.
@@ -373,7 +375,7 @@ proc balance_leaves {prefix} {
     set input $net
     for {set stage 0} {$stage < $stages} {incr stage} {
       set buffer [odb::dbInst_create $block $delay_master clk_balance_${prefix}_$added]
-      set output [odb::dbNet_create $block clk_balance_${prefix}_$added]
+      set output [odb::dbNet_create $block clk_balance_net_${prefix}_$added]
       [$buffer findITerm A] connect $input
       [$buffer findITerm X] connect $output
       $buffer setLocation $x $y
@@ -414,4 +416,36 @@ proc router_markers {drc_report} {
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
   return $markers
+}
+
+# The horizontal bands of the core that no macro row crosses, as {x0 y0 x1 y1} in microns
+# A macro row's span in y is the union of its macros' outlines with the halo in y.
+proc logic_bands {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend spans [list [expr {[$box yMin] / double($dbu) - $::macro_halo_y}] \
+                         [expr {[$box yMax] / double($dbu) + $::macro_halo_y}]]
+    }
+  }
+  set x0 [expr {[$core xMin] / double($dbu)}]
+  set x1 [expr {[$core xMax] / double($dbu)}]
+  set y [expr {[$core yMin] / double($dbu)}]
+  set bands {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {$low > $y} {
+      lappend bands [list $x0 $y $x1 $low]
+    }
+    set y [expr {max($y, $high)}]
+  }
+  if {$y < [$core yMax] / double($dbu)} {
+    lappend bands [list $x0 $y $x1 [expr {[$core yMax] / double($dbu)}]]
+  }
+  puts "logic bands: $bands"
+  return $bands
 }

@@ -7,11 +7,15 @@ set_dont_use $place_dont_use
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
 
-# Extract the routed wires and count what is left to repair
+# Extract the routed wires and read them back, since the timer does not see them otherwise
 define_process_corner -ext_model_index 0 X
 proc extract {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/eco.spef
+  read_spef $::build/eco.spef
 }
+
+# Count what is left to repair
 proc open_violations {} {
   set count 0
   foreach scene [get_scenes *] {
@@ -39,23 +43,85 @@ report_scenes $build/eco.rpt "routed, extracted, before the change"
 set violations [open_violations]
 puts "open violations: $violations"
 
+set remaining $violations
 if {$violations > 0} {
-  # Repair with the fill taken out and global routing kept up to date
+  # Global routing of the routed nets, as the base for incremental routing of the changed ones
+  # The macro rows' channels keep their full capacity, as in the global routing stage.
+  foreach {layer adjustment} $channel_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  foreach band [logic_bands] {
+    foreach {layer adjustment} $layer_adjustments {
+      set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
+    }
+  }
   remove_fillers
   global_route -start_incremental
+
+  # Record each cell's master and each net's pins with their places, to find what the change touches
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    lsort $pins
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Balance the clock tree and repair on the extracted wires
+  # Global-route parasitics read the tree's skew three times as large as extraction does, so the
+  # repair works on the extracted wires. New nets have none and are timed by wire load.
+  report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, before balancing"
+  balance_leaves eco
   repair_design
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-  detailed_placement
 
-  # Take the wires off every signal net and route them all again on the updated guides
-  # Routing only the nets that changed stopped on wires left askew by the moved cells (DRT-1010).
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # Legalize with every unchanged cell locked, so that only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  global_route -end_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take the wires off every net whose pins changed or moved, and route those nets again
+  # Routing only those nets with every cell free to move stopped on wires left askew by moved
+  # neighbours (DRT-1010), and rerouting every net ran for an hour.
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco: $changed nets changed, [llength $locked] cells held in place"
+  global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
+
+  # Fill and route in detail, repairing antennas
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
@@ -67,10 +133,19 @@ if {$violations > 0} {
 
   extract
   report_scenes $build/eco.rpt "after the change"
-  puts "open violations: [open_violations]"
-} else {
-  puts "nothing to repair, the routed database passes through unchanged"
+  report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, after the change"
+  set remaining [open_violations]
+  puts "open violations: $remaining"
 }
 
+# Keep the routed database when the change left more open items than it found
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco.drv.rpt
-write_db $build/final.odb
+if {$violations > 0 && $remaining > $violations} {
+  puts "the change left $remaining open items against $violations, so the routed database is kept"
+  file copy -force $build/route.odb $build/final.odb
+} else {
+  if {$violations == 0} {
+    puts "nothing to repair, the routed database passes through unchanged"
+  }
+  write_db $build/final.odb
+}

@@ -50,19 +50,26 @@ blocks.merge()
 transistors = drawn(26)
 
 # Layer, filler datatype, box width and height, pitch in x and y, keep-out regions
+# Metal1 and Metal2 carry little routing, so their boxes are larger, kept under the 75% local limit.
 metal_pitch = 4.2
 metal_box = 3.0
-# The Activ and GatPoly boxes share one tile, 1.1 um apart, so that neither comes near the other.
+dense_box = 3.5
+small_box = 1.2
+small_pitch = 1.7
+# The Activ and GatPoly boxes share one 6.0 x 7.0 um tile, 1.1 um apart, so that neither comes
+# near the other. The tile is drawn for the global minimums (35% Activ, 15% GatPoly): the rows,
+# macros and pads give about 31% and 12%, and the tiles add their own share over the free area.
 specs = [
-    ("Activ", 1, 3.4, 2.2, 4.6, 5.2, 0.2, 0.2,
+    ("Activ", 1, 5.0, 2.6, 6.0, 7.0, 0.5, 0.0,
      lambda shapes: grown(cells, 1.1) | grown(transistors, 1.0) | drawn(1, 23)),
-    ("GatPoly", 5, 3.4, 0.8, 4.6, 5.2, 0.2, 3.5,
+    ("GatPoly", 5, 5.0, 2.2, 6.0, 7.0, 0.5, 3.7,
      lambda shapes: grown(cells, 1.1) | grown(transistors, 1.1) | drawn(5, 23)),
-    ("Metal1", 8, metal_box, metal_box, metal_pitch, metal_pitch, 0.0, 0.0,
+    ("Metal1", 8, dense_box, dense_box, metal_pitch, metal_pitch, 0.0, 0.0,
      lambda shapes: grown(cells, 0.5) | grown(shapes, 0.5) | grown(transistors, 1.0) | drawn(8, 23)),
 ]
-for name, layer in (("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
-    specs.append((name, layer, metal_box, metal_box, metal_pitch, metal_pitch, 0.0, 0.0,
+for name, layer, box in (("Metal2", 10, dense_box), ("Metal3", 30, metal_box), ("Metal4", 50, metal_box),
+                         ("Metal5", 67, metal_box)):
+    specs.append((name, layer, box, box, metal_pitch, metal_pitch, 0.0, 0.0,
                   lambda shapes, layer=layer: grown(blocks, 0.5) | grown(shapes, 0.5) | grown(transistors, 1.0)
                   | drawn(layer, 23)))
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
@@ -70,7 +77,7 @@ for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
                   lambda shapes, layer=layer: grown(blocks, 3.0) | grown(shapes, 3.0) | grown(transistors, 4.9)
                   | drawn(layer, 23)))
 
-die_area = inside.area()
+die_area = seal.bbox().area()
 report = open(report, "w")  # noqa: F821
 report.write(f"{'layer':10s} {'boxes':>9s} {'drawn %':>8s} {'with fill %':>12s}\n")
 for name, layer, width, height, pitch_x, pitch_y, offset_x, offset_y, keep_out in specs:
@@ -79,21 +86,33 @@ for name, layer, width, height, pitch_x, pitch_y, offset_x, offset_y, keep_out i
     region = inside - keep_out(shapes)
 
     # Fill a holder cell, then move its boxes flat into the top cell
-    pattern = layout.create_cell(f"fill_{name}")
+    # On the metals a second pass of 1.2 um boxes fills what the large boxes leave, 0.42 um clear.
     target = layout.layer(layer, 22)
-    pattern.shapes(target).insert(pya.Box(um(offset_x), um(offset_y), um(offset_x + width), um(offset_y + height)))
-    holder = layout.create_cell(f"fill_holder_{name}")
-    holder.fill_region(region, pattern.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
-                       pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)), pya.Point(0, 0),
-                       None, pya.Vector(0, 0), None)
-    holder.flatten(False)
-    boxes = holder.shapes(target).size()
-    top.shapes(target).insert(holder.shapes(target))
-    holder.delete()
-    pattern.delete()
+    passes = [(width, height, pitch_x, pitch_y, offset_x, offset_y)]
+    if name.startswith("Metal"):
+        passes.append((small_box, small_box, small_pitch, small_pitch, 0.0, 0.0))
+    boxes = 0
+    area = 0.0
+    for pass_width, pass_height, step_x, step_y, shift_x, shift_y in passes:
+        pattern = layout.create_cell(f"fill_{name}")
+        pattern.shapes(target).insert(pya.Box(um(shift_x), um(shift_y), um(shift_x + pass_width),
+                                              um(shift_y + pass_height)))
+        holder = layout.create_cell(f"fill_holder_{name}")
+        remaining = pya.Region()
+        holder.fill_region(region, pattern.cell_index(), pya.Box(0, 0, um(step_x), um(step_y)),
+                           pya.Vector(um(step_x), 0), pya.Vector(0, um(step_y)), pya.Point(0, 0),
+                           remaining, pya.Vector(um(0.42), um(0.42)), None)
+        holder.flatten(False)
+        count = holder.shapes(target).size()
+        boxes += count
+        area += count * pass_width * pass_height
+        top.shapes(target).insert(holder.shapes(target))
+        holder.delete()
+        pattern.delete()
+        region = remaining
 
-    before = (shapes & inside).area() / die_area * 100.0
-    after = before + boxes * width * height / (die_area * dbu * dbu) * 100.0
+    before = shapes.area() / die_area * 100.0
+    after = before + area / (die_area * dbu * dbu) * 100.0
     report.write(f"{name:10s} {boxes:9d} {before:8.1f} {after:12.1f}\n")
     print(f"fill: {name} {boxes} boxes, density {before:.1f} % drawn, {after:.1f} % with fill, "
           f"{time.time() - start:.0f} s")

@@ -158,6 +158,35 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 place_bondpad -bond $bond_pad -offset [list 5.0 [expr {-$bond_pad_size}]] u_pad_*
 remove_io_rows
 
+# Put each signal port's terminal on the pad cell's pad pin at the top signal layer
+# The bond pad abuts that pin on every layer from Metal2 to TopMetal2. With the terminal on the
+# bond pad's TopMetal2, the ports stood above the top signal layer.
+set top_signal [[[ord::get_db] getTech] findLayer $signal_layer_top]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match u_pad_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+      set pin [$iterm getBBox]
+    }
+  }
+  if {$pin eq {}} {
+    puts "ERROR: port [$bterm getName] reaches no pad cell"
+    exit 1
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $top_signal [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]
+  $bpin setPlacementStatus FIRM
+  incr moved
+}
+puts "port terminals: $moved moved to $signal_layer_top on their pad cells"
+
 # Check every pad is placed
 foreach inst [$block getInsts] {
   if {[string match PAD* [[$inst getMaster] getType]] && ![$inst isPlaced]} {

@@ -1,13 +1,22 @@
 # Global routing
 source [file dirname [info script]]/common.tcl
-# The transmit outputs stay out of hold repair, as after the tree
+# The transmit outputs' hold is left out, as after the tree
 set ::clock_tree_built 1
 open_scenes cts {slow fast} "set_false_path -hold -to \[get_ports {$transmit_data_ports}\]"
-set_dont_use $place_dont_use
 
-# Keep Metal2 and Metal3 light, because crowded lower layers slow detailed routing
-foreach {layer adjustment} $layer_adjustments {
+# Keep Metal2 and Metal3 light where the cells are, because crowded lower layers slow detailed
+# routing, and give the channels between the macros their full capacity
+# Every net between the spine and the logic north or south of a bank row crosses the row in a
+# channel. With the adjustments everywhere, the three central channels filled, and global routing
+# sent over 100 nets around the die's edge (one of them 5 mm long for 0.45 mm between its pins).
+# The channels hold no cells, so their lower layers need no room for pin access.
+foreach {layer adjustment} $channel_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach band [logic_bands] {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
+  }
 }
 
 # Route signals from Metal2
@@ -25,24 +34,11 @@ save_image -width $picture_width -display_option {Nets/Power false} -display_opt
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {{Heat Maps/Routing Congestion} true} $build/grt_congestion.png
 
-# Balance the tree again with global-route parasitics, then repair setup and hold, keeping the
-# global routes up to date
-# Wires that cross a bank row detour around it, which the placement estimate does not see.
+# Report timing with global-route parasitics before the antenna repair
 estimate_parasitics -global_routing
 file delete $build/grt.rpt
-report_clock_tree $build/grt.rpt "clock tree at slow, func, global-route parasitics, before balancing"
-report_scenes $build/grt.rpt "global-route parasitics, before repair"
-global_route -start_incremental
-balance_leaves grt
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
+report_clock_tree $build/grt.rpt "clock tree at slow, func, global-route parasitics"
+report_scenes $build/grt.rpt "global-route parasitics, transmit hold left out"
 
 # Repair antennas with diodes and reroute the nets that changed
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -51,10 +47,8 @@ global_connect
 check_supply_pins
 check_antennas -report_file $build/grt.antenna.rpt
 
-# Report timing with global-route parasitics
+# Report the worst paths
 estimate_parasitics -global_routing
-report_scenes $build/grt.rpt "global-route parasitics, after repair, transmit hold left out"
-report_clock_tree $build/grt.rpt "clock tree at slow, func, global-route parasitics, after balancing"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build/grt.paths.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $build/grt.paths.rpt
 

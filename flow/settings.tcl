@@ -194,6 +194,9 @@ set transmit_hold_cell sg13g2_dlygate4sd3_1
 # Routing
 # Metal2 and Metal3 carry most pin access, so global routing leaves them more room.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# In the rows of macros, where only the channels between them are free, no layer is held back
+# but Metal5, which also carries the macros' supply straps.
+set channel_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.15}
 set route_layer_bottom Metal2
 set route_thread_count 8
 set antenna_diode sg13g2_antennanp

@@ -13,10 +13,11 @@ set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
 
-# Extract the routed wires
+# Extract the routed wires and time with them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/htt_chip_$corner.spef
+read_spef $views/htt_chip_$corner.spef
 
 # Timing model of the chip at its ports
 write_timing_model -library_name htt_chip_$corner -cell_name htt_chip $views/htt_chip_$corner.lib
