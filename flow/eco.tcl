@@ -102,16 +102,29 @@ if {$violations > 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Take the wires off every net whose pins changed or moved, and route those nets again
+  # Take the wires off every net whose pins changed or moved, and off every net that reaches a
+  # macro pin, and route those nets again
   # Routing only those nets with every cell free to move stopped on wires left askew by moved
-  # neighbours (DRT-1010), and rerouting every net ran for an hour.
+  # neighbours (DRT-1010), and rerouting every net ran for an hour. With the other cells locked,
+  # the router still read the kept wires of 43 nets at the banks' and buffers' pins as askew
+  # (DRT-1010, begin on the pin at the macro's edge, end on the first track), so those nets are
+  # routed again as well.
+  proc reaches_macro {net} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        return 1
+      }
+    }
+    return 0
+  }
   set changed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
+        || [reaches_macro $net]} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }

@@ -36,17 +36,28 @@ if seal.is_empty():
 inside = seal.holes().sized(-um(5.0))
 
 # Keep-outs from the cell outlines: every cell for the device layers, macros and pads for the metals
+# The row fill cells hold only their supply rails on Metal1, which the drawn shapes keep out, so
+# Metal1 fill may lie between the rails of a run of them. The macros' own Metal5 is drawn, so
+# Metal5 fill may cross a macro clear of it.
 cells = pya.Region()
+logic = pya.Region()
 blocks = pya.Region()
+pads = pya.Region()
 for instance in top.each_inst():
     box = instance.bbox()
     name = instance.cell.name
     cells.insert(box)
+    if not name.startswith("sg13g2_fill_"):
+        logic.insert(box)
     if name.startswith("RM_IHPSG13_") or name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") \
             or name.startswith("sg13g2_Corner") or name.startswith("bondpad"):
         blocks.insert(box)
+        if not name.startswith("RM_IHPSG13_"):
+            pads.insert(box)
 cells.merge()
+logic.merge()
 blocks.merge()
+pads.merge()
 transistors = drawn(26)
 
 # Layer, filler datatype, box width and height, pitch in x and y, keep-out regions
@@ -56,28 +67,31 @@ metal_box = 3.0
 dense_box = 3.5
 small_box = 1.2
 small_pitch = 1.7
-# The Activ and GatPoly boxes share one 6.0 x 7.0 um tile, 1.1 um apart, so that neither comes
-# near the other. The tile is drawn for the global minimums (35% Activ, 15% GatPoly): the rows,
-# macros and pads give about 31% and 12%, and the tiles add their own share over the free area.
+# The Activ and GatPoly boxes lie in alternate stripes of one 7.0 um row pitch, 0.42 um apart (the
+# deck has no rule between the two fills, and Activ fill keeps 0.42 um from any Activ), at their
+# own pitches along the stripe (0.42 um between Activ boxes, 0.8 um between GatPoly boxes). They
+# are drawn for the global minimums (35% Activ, 15% GatPoly) over the chip's outline: the rows,
+# macros and pads give about 30% and 11%, and the boxes cover 46% and 33% of the free area.
 specs = [
-    ("Activ", 1, 5.0, 2.6, 6.0, 7.0, 0.5, 0.0,
+    ("Activ", 1, 5.0, 3.5, 5.42, 7.0, 0.4, 0.0,
      lambda shapes: grown(cells, 1.1) | grown(transistors, 1.0) | drawn(1, 23)),
-    ("GatPoly", 5, 5.0, 2.2, 6.0, 7.0, 0.5, 3.7,
+    ("GatPoly", 5, 5.0, 2.66, 5.8, 7.0, 0.4, 3.92,
      lambda shapes: grown(cells, 1.1) | grown(transistors, 1.1) | drawn(5, 23)),
     ("Metal1", 8, dense_box, dense_box, metal_pitch, metal_pitch, 0.0, 0.0,
-     lambda shapes: grown(cells, 0.5) | grown(shapes, 0.5) | grown(transistors, 1.0) | drawn(8, 23)),
+     lambda shapes: grown(logic, 0.5) | grown(shapes, 0.5) | grown(transistors, 1.0) | drawn(8, 23)),
 ]
-for name, layer, box in (("Metal2", 10, dense_box), ("Metal3", 30, metal_box), ("Metal4", 50, metal_box),
-                         ("Metal5", 67, metal_box)):
+for name, layer, box, keep_out in (("Metal2", 10, dense_box, blocks), ("Metal3", 30, metal_box, blocks),
+                                   ("Metal4", 50, metal_box, blocks), ("Metal5", 67, metal_box, pads)):
     specs.append((name, layer, box, box, metal_pitch, metal_pitch, 0.0, 0.0,
-                  lambda shapes, layer=layer: grown(blocks, 0.5) | grown(shapes, 0.5) | grown(transistors, 1.0)
-                  | drawn(layer, 23)))
+                  lambda shapes, layer=layer, keep_out=keep_out: grown(keep_out, 0.5) | grown(shapes, 0.5)
+                  | grown(transistors, 1.0) | drawn(layer, 23)))
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     specs.append((name, layer, 5.0, 10.0, 8.05, 13.05, 0.0, 0.0,
                   lambda shapes, layer=layer: grown(blocks, 3.0) | grown(shapes, 3.0) | grown(transistors, 4.9)
                   | drawn(layer, 23)))
 
-die_area = seal.bbox().area()
+# Densities over the chip's outline, as the density deck takes them
+die_area = top.bbox().area()
 report = open(report, "w")  # noqa: F821
 report.write(f"{'layer':10s} {'boxes':>9s} {'drawn %':>8s} {'with fill %':>12s}\n")
 for name, layer, width, height, pitch_x, pitch_y, offset_x, offset_y, keep_out in specs:
