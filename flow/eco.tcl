@@ -103,15 +103,16 @@ if {$violations > 0} {
   }
 
   # Take the wires off every net whose pins changed or moved, and off every net that reaches a
-  # macro pin, and route those nets again
+  # macro or pad pin, and route those nets again
   # Routing only those nets with every cell free to move stopped on wires left askew by moved
   # neighbours (DRT-1010), and rerouting every net ran for an hour. With the other cells locked,
-  # the router still read the kept wires of 43 nets at the banks' and buffers' pins as askew
-  # (DRT-1010, begin on the pin at the macro's edge, end on the first track), so those nets are
-  # routed again as well.
+  # the router still read the kept wires of 43 nets at the banks' and buffers' pins, and then of
+  # nets at the east pads' core pins, as askew (DRT-1010, begin on the pin off the track grid, end
+  # on the first track), so the nets at macro and pad pins are routed again as well.
   proc reaches_macro {net} {
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      set type [[[$iterm getInst] getMaster] getType]
+      if {$type eq "BLOCK" || [string match PAD* $type]} {
         return 1
       }
     }
