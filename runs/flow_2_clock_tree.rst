@@ -65,14 +65,34 @@ hold buffers        0                 537
 The figures hold in ``func``, ``shift`` and ``bist`` alike. The transmit hold is left for the
 routed single-corner check.
 
-Global route
-------------
+Global route and extraction
+---------------------------
 
-Global routing showed the tree far worse than its placement estimate: 5.86 ns of insertion
-and 3.18 ns of skew, with hold at -2.69 ns (slow) and setup at -1.28 ns. One node of the tree
-(``clknet_5_16_0_clk``) drove seven buffers spread over 1,255 um, which took 2.4 ns. With the
-inner tree nets held to Metal4 and Metal5, that wire detoured around the banks, whose
+Global routing showed the first tree far worse than its placement estimate: 5.86 ns of
+insertion and 3.18 ns of skew, with hold at -2.69 ns (slow) and setup at -1.28 ns. One tree
+node (``clknet_5_16_0_clk``) drove seven buffers spread over 1,255 um, which took 2.4 ns. With
+the inner tree nets held to Metal4 and Metal5, that wire detoured around the banks, whose
 obstructions cover Metal1 to Metal4. Without the layer limit the same tree read 4.25 ns and
-1.50 ns. The next run builds the tree with buffers every 250 um instead of 500 um, buffers
-every tree wire over 400 um (``repair_clock_nets``) before balancing, and drops the layer
-limit for the clock nets. The trunk then keeps only its non-default rule.
+1.50 ns.
+
+Two further runs followed, each judged at global route:
+
+===================================  ==============  ==============  ==============
+tree                                 placement       global route    extracted
+===================================  ==============  ==============  ==============
+buffers every 500 um, Metal4 limit   0.29 / 3.44     3.18 / 5.86
+buffers every 250 um, wires < 400    0.64 / 4.66     1.73 / 5.40
+obstruction-aware, wires < 800       0.31 / 3.45     1.44 / 4.43     1.30 / 4.16
+===================================  ==============  ==============  ==============
+
+Figures are skew / insertion delay in ns, at slow in ``func``. The obstruction-aware tree
+(``clock_tree_synthesis -obstruction_aware``) with ``repair_clock_nets`` at 800 um is the one
+kept. Its late tail is a few leaf nets whose wires cross a bank row, and the early side is
+the registers placed near the trunk. Neither limit is met on the routed tree: the skew is
+twice the 0.6 ns budget and the insertion delay 0.66 ns over 3.5 ns. Balancing on the
+global-route estimate was tried in the global-route stage and stopped with EST-0104
+(inconsistent parasitics state) after the buffers were added, so the routed-tree balancing
+moved to the ECO stage, on extracted wires.
+
+The trunk's non-default rule is applied to its three nets. Which layers the router gave the
+trunk has not been checked.

@@ -1,24 +1,75 @@
-Runs
-====
+Flow runs
+=========
 
-Each row is one flow run that decided something, at ``K = 8``, with the RTL of
-commit c21f42a (unchanged since). Timing is setup and hold WNS at the slow
-corner in ``func`` (``bist`` reads the same), from the flow's own reports
-unless the row says sign-off. Area is the standard-cell area without macros
-and pads.
+Every run below uses the RTL of commit ``c21f42a`` and the flow of commit ``4564a1a`` with
+the timing-closure stages added on top (``flow/resize.tcl`` to ``flow/views.tcl``). Timing
+is at slow in ``func`` (``bist`` gives the same figures) unless a corner is named. Setup and
+hold before routing use placement or global-route estimates, after routing the flow's own
+extraction. Area is the placed cell and macro area over the core.
 
-=====================================  ===============  ========  ==========  ==========  =========  ========  ===========  ===========================
-Run                                    Stage reached    WNS ns    TNS ns      Hold ns     Overflow   DRC       Cell area    Record
-=====================================  ===============  ========  ==========  ==========  =========  ========  ===========  ===========================
-Trial synthesis, K = 6, 8, 10          synthesis        n/a       n/a         n/a         n/a        n/a       0.591 mm2    ``synth_k.rst``
-Placement, 0f8e989                     stitch           -1.93     -59.5       not run     n/a        n/a       0.753 mm2    ``flow_1_placement_timing.rst``
-Placement with repair                  resize           +0.31     0.00        -0.57       n/a        n/a       n/a          ``flow_1_placement_timing.rst``
-Clock tree with repair                 cts              +0.17     0.00        +0.04       n/a        n/a       n/a          ``flow_2_clock_tree.rst``
-Global route                           grt              -1.06     -77.8       -1.22       0          n/a       n/a          ``flow_3_first_routed.rst``
-Detailed route, sign-off timing        route            -6.37     n/a         -0.65       0          0         n/a          ``flow_3_first_routed.rst``
-=====================================  ===============  ========  ==========  ==========  =========  ========  ===========  ===========================
+.. list-table::
+   :header-rows: 1
 
-The detailed-route row is the sign-off command's figure on the routed
-database with extracted parasitics (``DRC`` there is the router's marker
-count; the kit's DRC deck has not run). The global-route row comes from a
-later tree than the clock-tree row, which is why its slack differs.
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - router markers
+     - area
+     - record
+   * - placement, no repair
+     - stitch
+     - -1.95
+     - -59.7
+     - -0.57
+     - 
+     - 
+     - 52.8 %
+     - flow_1_placement_timing
+   * - placement repair
+     - resize
+     - +0.31
+     - 0
+     - -0.57
+     - 
+     - 
+     - 53 %
+     - flow_1_placement_timing
+   * - first tree
+     - route
+     - -1.28 (global route)
+     - -102 (global route)
+     - -2.69 (global route)
+     - 0
+     - 0
+     - 55 %
+     - flow_2_clock_tree, flow_4_routing
+   * - buffers every 250 um
+     - global route
+     - -1.06 (global route)
+     - -77.8 (global route)
+     - -1.22 (global route)
+     - 0
+     - 
+     - 55 %
+     - flow_2_clock_tree
+   * - obstruction-aware tree
+     - route
+     - -1.46 (global route), -2.12 (extracted)
+     - -127 (global route), -187 (extracted)
+     - -0.84 (global route), -0.70 (extracted)
+     - 0
+     - 0
+     - 55 %
+     - flow_2_clock_tree, flow_4_routing
+   * - first ECO
+     - views
+     - -7.39 (sign-off)
+     - 
+     - -2.74 (sign-off)
+     - 0
+     - 0 (sign-off checker: 7,499 Metal2 minimum-area)
+     - 
+     - flow_5_eco_and_finish
