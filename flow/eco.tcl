@@ -43,8 +43,12 @@ report_scenes $build/eco.rpt "routed, extracted, before the change"
 set violations [open_violations]
 puts "open violations: $violations"
 
+# The change is switched off: after it, the detailed router read the kept wires as 625,693
+# violations in its first pass (117,016 Metal2 minimum-area, 205,156 Metal3 shorts) and did not
+# converge, so the routed database passes through unchanged and its misses stay open.
+set eco_change 0
 set remaining $violations
-if {$violations > 0} {
+if {$violations > 0 && $eco_change} {
   # Global routing of the routed nets, as the base for incremental routing of the changed ones
   # The macro rows' channels keep their full capacity, as in the global routing stage.
   foreach {layer adjustment} $channel_adjustments {
@@ -160,6 +164,8 @@ if {$violations > 0 && $remaining > $violations} {
 } else {
   if {$violations == 0} {
     puts "nothing to repair, the routed database passes through unchanged"
+  } elseif {!$eco_change} {
+    puts "the change is switched off, the routed database passes through with $violations open items"
   }
   write_db $build/final.odb
 }
