@@ -193,7 +193,8 @@ proc scene_slack {scene path_delay} {
   set text [sta::redirect_string_end]
   set worst 1e9
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*\S+\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+    # A group's name may hold a space, as "path delay" does
+    if {[regexp {^\s*\S.*\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
       set worst [expr {min($worst, $slack)}]
     }
   }

@@ -20,6 +20,7 @@ repair_design
 # tx_clk latency mixes them, so a fixed delay cell is used rather than repair_timing.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $transmit_hold_cell]
+set transmit_delays {}
 foreach port [concat $transmit_data_ports] {
   foreach bterm [$block getBTerms] {
     if {![string match $port [$bterm getName]]} {
@@ -31,22 +32,29 @@ foreach port [concat $transmit_data_ports] {
         continue
       }
       set pad_input [$pad findITerm c2p]
-      set data [$pad_input getNet]
-      set delay [odb::dbInst_create $block $delay_master [$pad getName]_hold]
-      set delayed [odb::dbNet_create $block [$data getName]_delayed]
-      $pad_input disconnect
-      $pad_input connect $delayed
-      [$delay findITerm A] connect $data
-      [$delay findITerm X] connect $delayed
       set box [$pad getBBox]
       set core [$block getCoreArea]
-      $delay setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}] \
-        [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
-      $delay setPlacementStatus PLACED
+      for {set stage 0} {$stage < $transmit_hold_stages} {incr stage} {
+        set data [$pad_input getNet]
+        set delay [odb::dbInst_create $block $delay_master [$pad getName]_hold_$stage]
+        set delayed [odb::dbNet_create $block [$data getName]_delayed_$stage]
+        $pad_input disconnect
+        $pad_input connect $delayed
+        [$delay findITerm A] connect $data
+        [$delay findITerm X] connect $delayed
+        $delay setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}] \
+          [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+        $delay setPlacementStatus PLACED
+        lappend transmit_delays [$delay getName]
+      }
     }
   }
 }
 detailed_placement
+# Keep the delay stages from timing repair, which removed the single stage of the first routed chip
+# Their supply pins are joined first, since global_connect passes over cells marked dont_touch.
+global_connect
+set_dont_touch [get_cells $transmit_delays]
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin at both corners

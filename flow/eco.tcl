@@ -158,14 +158,19 @@ if {$violations > 0 && $eco_change} {
 
 # Keep the routed database when the change left more open items than it found
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco.drv.rpt
+# The database is copied rather than written when nothing changed, since extraction drops the
+# router's minimum-area patches from the wires (the sign-off command read 7,557 Metal2, 1,604
+# Metal3 and 727 Metal4 minimum-area misses on a database written after extraction).
 if {$violations > 0 && $remaining > $violations} {
   puts "the change left $remaining open items against $violations, so the routed database is kept"
   file copy -force $build/route.odb $build/final.odb
-} else {
+} elseif {$violations == 0 || !$eco_change} {
   if {$violations == 0} {
     puts "nothing to repair, the routed database passes through unchanged"
-  } elseif {!$eco_change} {
+  } else {
     puts "the change is switched off, the routed database passes through with $violations open items"
   }
+  file copy -force $build/route.odb $build/final.odb
+} else {
   write_db $build/final.odb
 }

@@ -2,6 +2,8 @@
 source [file dirname [info script]]/common.tcl
 # The transmit outputs' hold is left out, as after the tree
 set ::clock_tree_built 1
+# Setup margin of the repair here: extraction read 0.1 ns worse than the global routes
+set grt_setup_margin 0.2
 open_scenes cts {slow fast} "set_false_path -hold -to \[get_ports {$transmit_data_ports}\]"
 
 # Keep Metal2 and Metal3 light where the cells are, because crowded lower layers slow detailed
@@ -34,11 +36,30 @@ save_image -width $picture_width -display_option {Nets/Power false} -display_opt
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {{Heat Maps/Routing Congestion} true} $build/grt_congestion.png
 
-# Report timing with global-route parasitics before the antenna repair
+# Report timing with global-route parasitics before the repair
 estimate_parasitics -global_routing
 file delete $build/grt.rpt
 report_clock_tree $build/grt.rpt "clock tree at slow, func, global-route parasitics"
 report_scenes $build/grt.rpt "global-route parasitics, transmit hold left out"
+
+# Repair on the global routes, since routing adds about 1.4 ns of setup and 0.4 ns of hold misses
+# to the tree stage's figures and the ECO cannot reroute a routed database
+# The resizer updates the global routes of the nets it changes; legalization then moves cells,
+# whose nets are routed again incrementally.
+# A second round repairs what legalization and rerouting of the first round's cells broke: in
+# the crowded spine the legalizer moved some cells far enough to leave a 9 ns net.
+set_dont_use $place_dont_use
+for {set round 1} {$round <= 2} {incr round} {
+  repair_design
+  repair_timing -setup -setup_margin $grt_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/grt.congestion.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_scenes $build/grt.rpt "global-route parasitics, after repair round $round, transmit hold left out"
+}
 
 # Repair antennas with diodes and reroute the nets that changed
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin

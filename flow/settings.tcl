@@ -176,12 +176,14 @@ set clock_wire_limit 800
 # four times as resistive. Global routing then gave a mean arrival within 0.25 ns of this estimate.
 set clock_estimate_layer Metal4
 set clock_gate_cell sg13g2_slgcp_1
-set gate_leaf_buffer sg13g2_buf_4
+# Leaf buffers and the last balance stage drive up to eight registers: sg13g2_buf_4 left 308 ps
+# of clock slew at typical on 783 register pins of the routed chip (limit 150 ps).
+set gate_leaf_buffer sg13g2_buf_8
 set transmit_registers {core_tx_data* core_tx_frame*}
 set transmit_clock_pad u_pad_tx_clk
 set transmit_leaf_buffer sg13g2_buf_4
-set balance_buffer sg13g2_buf_4
-set balance_stage_delay 0.15
+set balance_buffer sg13g2_buf_8
+set balance_stage_delay 0.13
 set balance_percentile 0.9
 set balance_rounds 2
 
@@ -190,6 +192,10 @@ set post_tree_setup_margin 0.2
 set hold_margin 0.05
 set transmit_data_ports {tx_data* tx_frame}
 set transmit_hold_cell sg13g2_dlygate4sd3_1
+# Two delay stages at each transmit data pad, kept from timing repair: on the routed chip the
+# tx_clk pad's rise came 0.85 ns after the data pads' fall at 10 pF, and the single stage had
+# been taken out by setup repair, leaving output hold at -0.41 ns.
+set transmit_hold_stages 2
 
 # Routing
 # Metal2 and Metal3 carry most pin access, so global routing leaves them more room.

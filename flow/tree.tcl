@@ -220,6 +220,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split every clock net that drives more than max_fanout loads, by location, each part behind
+# its own tree buffer
+# The tree builder gave the SPI clock's root buffer 16 loads, over the kit's fanout limit of 8.
+set split 0
+foreach net [clock_nets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set groups [split_by_location $loads]
+  for {set group 0} {$group < [llength $groups]} {incr group} {
+    set pins [lindex $groups $group]
+    lassign [center_of $pins] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_root_buffer] clk_split_${split}]
+    set output [odb::dbNet_create $block clk_split_net_${split}]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "clock fanout: $split buffers added on nets over $max_fanout loads"
+detailed_placement
+
 # Buffer any tree wire longer than clock_wire_limit
 # The tree builder leaves some nodes with loads over a millimetre apart, which global routing
 # showed at over 2 ns. The limit stays above the trunk's buffer pitch.
