@@ -84,8 +84,29 @@ def pad_net(port, pin):
             return pins[pin]
     sys.exit(f"scan_shift: FAIL, no pad on {port}")
 
-test_mode = pad_net("test_mode", "p2c")
 rx_clk = pad_net("rx_clk", "p2c")
+
+# Every net that carries test_mode from its pad, through buffers
+# The placement repair stage puts a strong buffer behind the test_mode pad, so the clock mux's
+# select is that buffer's net, not the pad's.
+def buffered(net):
+    nets = {net}
+    stack = [net]
+    while stack:
+        for inst, pin in loads.get(stack.pop(), []):
+            if pin == "assign":
+                following = inst
+            else:
+                cell, pins = instances[inst]
+                if pin != "A" or not (cell.startswith("sg13g2_buf_") or cell.startswith("sg13g2_dlygate")):
+                    continue
+                following = pins.get("X")
+            if following and following not in nets:
+                nets.add(following)
+                stack.append(following)
+    return nets
+
+test_mode = buffered(pad_net("test_mode", "p2c"))
 
 # Follow a clock pin back to rx_clk, counting inversions, with test mode set
 def clock_inverted(net, depth=0):
@@ -101,7 +122,7 @@ def clock_inverted(net, depth=0):
         return 1 - clock_inverted(pins["A"], depth + 1)
     if cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"):
         return clock_inverted(pins["CLK"], depth + 1)
-    if cell.startswith("sg13g2_mux2_") and pins.get("S") == test_mode:
+    if cell.startswith("sg13g2_mux2_") and pins.get("S") in test_mode:
         return clock_inverted(pins["A1"], depth + 1)
     raise ValueError(f"clock net {net} passes {cell} {inst}")
 
@@ -167,7 +188,8 @@ for chain in range(chains):
             problems += 1
         flops.append(inst)
         net = pins["Q"]
-    if end is not None and end != pad_net(f"tx_data[{chain}]", "c2p"):
+    # The mux reaches its pad directly or through buffers and the transmit delay stages
+    if end is not None and pad_net(f"tx_data[{chain}]", "c2p") not in buffered(end):
         print(f"scan_shift: chain {chain} ends on {end}, not the tx_data[{chain}] pad")
         end = None
     tail = []
