@@ -36,8 +36,9 @@ utilization   ``scripts/check_floorplan.tcl``  placed database before the tree  
 ============  ===============================  =================================  =====================================
 
 The environment variables ``PLACED_DB`` (default ``build/flow/stitch.odb``),
-``SIGNOFF_RUN`` (default ``build/signoff/htt``), ``SPEF`` (default
-``build/flow/final.spef``) and ``IR_SUPPLY`` (default 1.2 V) change the other
+``SIGNOFF_RUN`` (default ``build/signoff/htt``; ``make signoff`` gives
+``build/signoff/full``), ``SPEF`` (default ``build/flow/final.spef``; ``make
+signoff-checks`` gives the views' slow-corner SPEF) and ``IR_SUPPLY`` (default 1.2 V) change the other
 inputs. Scripts and tools are started from the project root. A run on a
 database after the clock tree, with parasitics estimated from placement, took
 about four minutes with four threads.
@@ -53,7 +54,10 @@ the clock-gate model in ``tests/models`` and the SRAM models, compiled with
 
 The script traces every chain in the netlist from its ``rx_a`` pad to the
 scan-out mux in front of its ``tx_data`` pad, and compares each chain's length
-and end flops with ``build/flow/scan_chains.rpt``. The testbench
+and end flops with ``build/flow/scan_chains.rpt``. The walks pass through
+buffers and delay cells: the placement repair stage buffers the ``test_mode``
+pad, which selects the SPI clock mux, and the clock-tree stage puts delay stages
+between each scan-out mux and its pad. The testbench
 ``tests/scan_shift_tb.sv`` then holds ``test_mode`` and ``scan_en`` at 1,
 pulses ``rst_n`` and releases it, and runs ``rx_clk`` at 40 ns. It shifts an
 independent pseudo-random pattern into each of ``rx_a[3:0]`` for twice the
@@ -161,6 +165,8 @@ Script             Bad input                                         Result
 scan_shift.sh      ``tests/cases/scan_shift_break.py cut``:          the trace breaks after 214 flops, and 874
                    the scan input of the middle flop tied low        of 1746 random bits and the flush differ
                                                                      on chain 0
+scan_shift.sh      the cut above on the final netlist of the         855 of 1745 random bits and 32 of 64
+                   first full pass                                   flush bits differ on chain 1
 scan_shift.sh      ``tests/cases/scan_shift_break.py swap``:         chain 2 repeats its input 990 cycles
                    the scan inputs of the first and last             late, not 1680
                    flop in the netlist swapped

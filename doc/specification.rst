@@ -353,3 +353,24 @@ for the banks and ``u_core.u_buffer.g_ram[i].u_sram.u_macro`` for the buffers.
 Pad instances are ``u_pad_<port>`` or ``u_pad_<port>_<bit>``, and supply pads
 ``u_pad_vdd_<side>_<i>``, ``u_pad_vss_<side>_<i>``, ``u_pad_iovdd_<side>_<i>``
 and ``u_pad_iovss_<side>_<i>``.
+
+Design freeze
+-------------
+
+The RTL is frozen as it stands at commit ``c21f42a``, the last commit that
+changed it. From here an RTL change needs a reason from a report, a review or a
+failing test, and the change names it.
+
+The outline is fixed. The floorplan sizes the core for 52.0% utilization by the
+synthesized cells with their scan twins and the macros, and ``make
+check-floorplan`` measures 53.0% on the placed and stitched database before the
+clock tree, within its tolerance of 3 points:
+
+==========  ===========================  ================
+Outline     Size                         Area
+==========  ===========================  ================
+core        3049.44 x 2033.64 um         6,201,463 um2
+die         3829.92 x 2819.88 um         10,799,915 um2
+==========  ===========================  ================
+
+The die area is a goal of the design (``die_area_um2``) from the freeze on.
