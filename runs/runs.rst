@@ -73,3 +73,34 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off checker: 7,499 Metal2 minimum-area)
      - 
      - flow_5_eco_and_finish
+   * - channels at full capacity (d325372)
+     - route
+     - -1.36 (extracted, register groups only)
+     - -78.1 (extracted)
+     - -0.36 (extracted)
+     - 0
+     - 0
+     - 
+     - flow_6_channels
+   * - first full pass (796f761), clean checkout
+     - sign-off
+     - -6.31 (sign-off)
+     - -142.9 (sign-off)
+     - -0.41 (sign-off)
+     - 0
+     - 0 (sign-off checker: 7,557 Metal2 minimum-area)
+     - 
+     - signoff_1_first_full_pass
+   * - second pass (2708639)
+     - route, partial sign-off
+     - -4.89 (sign-off)
+     - -120.3 (sign-off)
+     - -0.37 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - flow_7_second_pass
+
+The flow's own slack reports left out path groups whose names hold a space until commit
+2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the
+sign-off figures include it.
