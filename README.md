@@ -10,48 +10,96 @@ chip holds about 28,000 cells and 11 SRAM macros (eight two-port banks and
 three single-port frame buffers) inside 65 pads, with full scan, memory BIST
 and an SPI register port.
 
-![Placed chip](runs/layout.png)
+![Routed chip](runs/layout_routed.png)
 
-The picture shows the placed chip: two rows of four banks around the spine,
-the three buffers along the south channel, and the pad ring.
+The picture shows the routed chip of the first full pass: two rows of four banks
+around the spine, the three buffers along the south channel, the table block to
+the north, and the pad ring. The placed chip is in
+[runs/layout.png](runs/layout.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
+## Design freeze
+
+The RTL is frozen as it stands at commit c21f42a, the last commit that changed
+it: from here an RTL change needs a reason from a report, a review or a failing
+test. The outline is fixed, sized for 52.0% utilization of the core by the
+synthesized cells with their scan twins and the macros (`make check-floorplan`
+measures 53.0% on the placed and stitched database before the clock tree):
+
+| Outline | Size | Area |
+|---|---|---|
+| core | 3049.44 x 2033.64 um | 6,201,463 um2 |
+| die | 3829.92 x 2819.88 um | 10,799,915 um2 |
+
 ## Status
 
-The RTL, the reference model and the bench are complete at full size. The
-chip has been placed, given its clock tree, and routed once with no router
-marker, but ECO, fill, seal ring and GDS have not yet run on it, so the design
-is **not signed off** and no GDS exists. Every open item stands in
-`signoff/pending` with its figure. The table gives each target of the
-requirements against the last measured figure, naming the commit and run
-that gave it.
+The design is **not signed off**. The first full pass ran `make signoff` from a
+clean checkout to a filled GDS with seal ring and the full sign-off command in
+`func`, `shift` and `bist` at slow, typical and fast (flow of commit 796f761,
+recorded in [runs/signoff_1_first_full_pass.rst](runs/signoff_1_first_full_pass.rst)).
+LVS, equivalence, the RTL match, structure, crossings, gate-level simulation,
+power and static drop pass; setup and hold, clock slew, electrical limits,
+routing minimum-area and the kit's DRC deck do not. Every open item stands in
+`signoff/pending` with its figure. Commit 2708639 holds the flow fixes that
+those misses called for; its run is recorded in
+[runs/flow_7_second_pass.rst](runs/flow_7_second_pass.rst).
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bench on RTL, 12 runs | every run passes | BENCH PASS in 12 of 12 | 4c5a652, `signoff --only bench` | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items | 796f761, first full pass | met |
 | Full-rate voting | >= 500 words per 1,000 cycles | 500 | 4c5a652, `+test=workload` | met |
 | Fixed latency | 4,096 to 4,106 cycles | 4,104 for every word | 4c5a652, `+test=workload` | met |
-| RTL coverage | 90% of lines and branches | passed | 4c5a652, `signoff --only coverage` | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | 4c5a652, `signoff --only mutants` | met |
-| Cells (K = 8) | 62,000 ceiling, K by area | 27,898 cells, 3.12 mm2 with macros | 0f8e989, `make synth-k` (runs/synth_k.rst) | met |
-| Core utilization | 52% at placement start | 52.0%, core 3049 x 2034 um, die 3830 x 2820 um | 0f8e989, `make place` | met |
-| Setup at placement, slow, func and bist | WNS >= -0.5 ns | +0.31 ns after repair | 7e54609, `resize` stage (runs/flow_1_placement_timing.rst) | met |
-| Global route | no overflow | 0 overflow, 15% usage | 7e54609, `grt` stage | met |
-| Setup and hold, all modes and corners | >= 0 | setup -6.37 ns, hold -0.65 ns, output hold -0.28 ns | routed database, `signoff --only slack` (runs/flow_3_first_routed.rst) | open |
-| Clock insertion delay, skew | <= 3.5 ns, <= 0.6 ns | own report 3.06 and 0.56 ns; sign-off 3.89 ns mean, 1.10 ns skew | routed database (runs/flow_3_first_routed.rst) | open |
-| Slew, capacitance, fanout, antennas | none over | 785 slew, 124 capacitance, 27 antenna nets | routed database | open |
-| Static IR drop at virus power | <= 1.6% per rail | not run | | open |
-| DRC, LVS | none | not run, no GDS | | open |
-| Gate-level bench | every run on synthesized and final netlists | 11 runs pass on the synthesized netlist | c21f42a, `signoff --only gatesim` | open |
-| Scan shift, four-state reset | pass on final netlist | scan shift passes on the placed netlist, reset X check on the synthesized one | f1adb55, `scripts/scan_shift.sh`, `scripts/reset_xcheck.sh` | open |
+| RTL coverage | 90% of lines and branches | passed | 796f761, first full pass | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | 796f761, first full pass | met |
+| Gate-level bench | synthesized and final netlists | passed | 796f761, first full pass | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | 796f761, first full pass | met |
+| Cells (K = 8) | 62,000 ceiling | 27,898 synthesized | 796f761, first full pass (`size`) | met |
+| Core utilization | 52% at placement | 53.0% on the stitched database | 796f761, `make check-floorplan` | met |
+| Setup, all modes and corners | >= 0 | -6.31 ns (func and bist, slow, SPI-to-core bound into the table's clock-gate enables); second pass -4.89 ns | 796f761, first full pass; 2708639, second pass | open |
+| Hold, all modes and corners | >= 0 | -0.41 ns (bank BIST inputs), -0.37 ns in shift, output hold -0.45 ns on tx_data; second pass -0.37 ns at fast on 23 endpoints, output hold met | 796f761; 2708639 | open |
+| Clock-pin slew | <= 150 ps at typical | 308 ps on 783 of 6,722 pins; second pass 313 ps on 82 pins | 796f761; 2708639 | open |
+| Port skew | within the window of the mean | met; second pass 1.81 ns in shift (limit 1.2 ns) | 796f761; 2708639 | open |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | 3.59 ns, 0.81 ns at slow in func (own report on the final layout) | 796f761, `make signoff-checks` | open |
+| Slew, capacitance, fanout | none over | 559 slew and 68 capacitance pins at slow, fanout 16 on the SPI clock root; second pass 595 and 48, SPI fanout met | 796f761; 2708639 | open |
+| Antennas | none | 0; second pass 1 net | 796f761; 2708639 | open |
+| Routing rules | none | 7,557 Metal2, 1,604 Metal3, 727 Metal4 minimum-area, 3 Metal2 spacing; second pass none | 796f761; 2708639 | open |
+| Virus power, typical | recorded | 211.3 mW (macros 90.7, pads 77.5, clock 17.0, registers 10.6, logic 15.4) | 796f761 layout, `signoff --only power` | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.47% (17.7 mV), VSS 1.11% (13.3 mV) | 796f761, first full pass | met |
+| Density | deck's limits | Activ 35.83%, GatPoly 15.41%, no window under its limit | 796f761, first full pass | met |
+| DRC | none | M2.d 38,583, M3.d 10,017, M4.d 4,448 (minimum area), Pad.fR 906 (recommended pad exit), M2.b 1; well and latch-up decks still running when this was written | 796f761, first full pass | open |
+| LVS | match | 26 of 26 items pass | 796f761, first full pass | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations in the GDS | 796f761, `make signoff-checks` | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,680 and 1,681 flops shift both patterns; 8,856 reset cycles, none unknown | 796f761 layout, scan check of 20afe61 | met |
 
-The figures on the routed database come from a run of the flow scripts as they
-stood just before commit 7e54609. `make route` runs the committed scripts,
-which differ from that run in the clock tree stage, so a rebuild will not give
-exactly these figures.
+## Known weaknesses
+
+- The ECO stage's change is switched off: after an incremental repair the
+  detailed router read the kept wires as 625,693 violations and did not
+  converge, so the routed database passes through with its misses
+  (runs/flow_6_channels.rst).
+- The spine between the bank rows is the most crowded band. In the second pass
+  the worst setup path runs through a net of 409 um between its pins that the
+  router drew at 881 fF, and bank 3's vote address registers sit 1,000 um from
+  bank 3. Both call for placement changes (room in the spine, each bank's
+  registers kept beside it), which have not been made.
+- The clock trunk has its double-width, double-spacing rule on Metal4 and
+  Metal5, but is not held to Metal5, and which layers the router gave it has
+  not been checked.
+- The kit's DRC deck flags the recommended 7 um exit rule (Pad.fR) at every pad,
+  where the bond pad abuts the pad cell's pad pin.
+- The flow's own slack reports left out the `path delay` group until commit
+  2708639, so flow figures before it miss the SPI-to-core bound.
+- The own clock report and the sign-off command measure the tree differently
+  (the own report takes the latest and earliest arrival over every register and
+  macro clock pin at one corner; the command judges clock-pin slew and the
+  registers on port paths against their mean), and neither limit of the own
+  report is met.
+- The bench takes about 36 s of its 40 s budget; the SDC and the crossing
+  entries name four synthesized nets; three mutants survive that no functional
+  run reaches (doc/verification.rst).
 
 ## Building and testing
 
@@ -68,10 +116,15 @@ placed database. It takes about 15 minutes on 15 cores.
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
-(hand-off views), `make signoff` (a clean rebuild to GDS, then the sign-off
-command and the project's own checks through `make signoff-checks`, several
-hours; it has not yet run to the end), and the unit benches with
-`tests/unit/run.sh`.
+(hand-off views: GDS, abstract LEF, netlist, SDC, and a Liberty model and SPEF
+for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
+then `signoff run signoff/htt.toml` in full and the project's own checks through
+`make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
+
+On the first full pass `make signoff` took 68 minutes from a clean checkout to
+the hand-off views (routing 38 of them), with other runs beside it on 15 cores.
+The sign-off command's checks other than DRC took 31 minutes; its DRC deck's
+well and latch-up parts were still running after more than two hours.
 
 The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang,
