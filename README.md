@@ -85,9 +85,11 @@ those misses called for; its run is recorded in
   router drew at 881 fF, and bank 3's vote address registers sit 1,000 um from
   bank 3. Both call for placement changes (room in the spine, each bank's
   registers kept beside it), which have not been made.
-- The clock trunk has its double-width, double-spacing rule on Metal4 and
-  Metal5, but is not held to Metal5, and which layers the router gave it has
-  not been checked.
+- The clock trunk is not where the plan puts it: its non-default rule is
+  defined on Metal4 and Metal5 only, and on the first full pass's layout the
+  router drew its three nets on Metal2 and Metal3, where the rule gives no
+  width, so the trunk runs at default width and spacing instead of on Metal5
+  at double width.
 - The kit's DRC deck flags the recommended 7 um exit rule (Pad.fR) at every pad,
   where the bond pad abuts the pad cell's pad pin.
 - The flow's own slack reports left out the `path delay` group until commit
