@@ -359,7 +359,8 @@ Design freeze
 
 The RTL is frozen as it stands at commit ``c21f42a``, the last commit that
 changed it. From here an RTL change needs a reason from a report, a review or a
-failing test, and the change names it.
+failing test, and the change names it. No report of the first full pass through
+layout and sign-off asked for one.
 
 The outline is fixed. The floorplan sizes the core for 52.0% utilization by the
 synthesized cells with their scan twins and the macros, and ``make

@@ -25,7 +25,9 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 The RTL is frozen as it stands at commit c21f42a, the last commit that changed
 it: from here an RTL change needs a reason from a report, a review or a failing
-test. The outline is fixed, sized for 52.0% utilization of the core by the
+test. No report of the first full pass asked for an RTL change: every miss it
+found lies in the flow, the layout or the own checks. Coverage (90% of lines and
+branches) runs in CI with the bench. The outline is fixed, sized for 52.0% utilization of the core by the
 synthesized cells with their scan twins and the macros (`make check-floorplan`
 measures 53.0% on the placed and stitched database before the clock tree):
 
