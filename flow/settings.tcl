@@ -162,7 +162,9 @@ set clock_pad u_pad_rx_clk
 set trunk_buffer sg13g2_buf_16
 set trunk_pitch 800.0
 set trunk_ndr_width 0.40
-set clock_trunk_layers Metal4:Metal5
+# The rule covers every signal layer: defined on Metal4 and Metal5 alone, it left the trunk at
+# default width on the Metal2 and Metal3 that the router chose on the first full pass.
+set clock_trunk_layers Metal2:Metal5
 set trunk_ndr_spacing 0.42
 # The tree builder skips a net that already holds one of its own buffer types, so the trunk
 # and the transmit branch use cells that the tree does not.
@@ -199,10 +201,12 @@ set transmit_hold_stages 2
 
 # Routing
 # Metal2 and Metal3 carry most pin access, so global routing leaves them more room.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# In the rows of macros, where only the channels between them are free, no layer is held back
-# but Metal5, which also carries the macros' supply straps.
-set channel_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.15}
+# Metal3 and Metal5 carry the spine's horizontal wires: with 0.5 and 0.15 held back there, a
+# net of 409 um in the spine was drawn at 881 fF on the second pass, so they keep more room.
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.0}
+# In the rows of macros, where only the channels between them are free, no layer is held back.
+# The global router applies the band adjustments over these, so Metal5 is free in both.
+set channel_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set route_layer_bottom Metal2
 set route_thread_count 8
 set antenna_diode sg13g2_antennanp
