@@ -100,6 +100,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 
      - flow_7_second_pass
+   * - third pass (fab80b2)
+     - route, partial sign-off
+     - -1.57 (sign-off)
+     - -49.3 (sign-off)
+     - -0.25 (sign-off, slow)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - flow_8_third_pass
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -45,9 +45,12 @@ recorded in [runs/signoff_1_first_full_pass.rst](runs/signoff_1_first_full_pass.
 LVS, equivalence, the RTL match, structure, crossings, gate-level simulation,
 power and static drop pass; setup and hold, clock slew, electrical limits,
 routing minimum-area and the kit's DRC deck do not. Every open item stands in
-`signoff/pending` with its figure. Commit 2708639 holds the flow fixes that
-those misses called for; its run is recorded in
-[runs/flow_7_second_pass.rst](runs/flow_7_second_pass.rst).
+`signoff/pending` with its figure. Commits 2708639 and fab80b2 hold the flow
+fixes that those misses called for; their runs to a routed database, judged by
+the sign-off command's timing, electrical, routing and antenna checks, are
+recorded in [runs/flow_7_second_pass.rst](runs/flow_7_second_pass.rst) and
+[runs/flow_8_third_pass.rst](runs/flow_8_third_pass.rst). The third pass has no
+GDS yet, so the first full pass remains the signed record.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
@@ -60,14 +63,14 @@ those misses called for; its run is recorded in
 | Equivalence, RTL match, structure, crossings | pass | pass | 796f761, first full pass | met |
 | Cells (K = 8) | 62,000 ceiling | 27,898 synthesized | 796f761, first full pass (`size`) | met |
 | Core utilization | 52% at placement | 53.0% on the stitched database | 796f761, `make check-floorplan` | met |
-| Setup, all modes and corners | >= 0 | -6.31 ns (func and bist, slow, SPI-to-core bound into the table's clock-gate enables); second pass -4.89 ns | 796f761, first full pass; 2708639, second pass | open |
-| Hold, all modes and corners | >= 0 | -0.41 ns (bank BIST inputs), -0.37 ns in shift, output hold -0.45 ns on tx_data; second pass -0.37 ns at fast on 23 endpoints, output hold met | 796f761; 2708639 | open |
-| Clock-pin slew | <= 150 ps at typical | 308 ps on 783 of 6,722 pins; second pass 313 ps on 82 pins | 796f761; 2708639 | open |
-| Port skew | within the window of the mean | met; second pass 1.81 ns in shift (limit 1.2 ns) | 796f761; 2708639 | open |
+| Setup, all modes and corners | >= 0 | -6.31 ns on the first full pass (SPI-to-core bound into the table's clock-gate enables); -1.57 ns on the third pass (96 endpoints) | 796f761, first full pass; fab80b2, third pass | open |
+| Hold, all modes and corners | >= 0 | -0.41 ns, -0.37 ns in shift, output hold -0.45 ns on the first full pass; -0.25 ns at slow and -0.15 ns at fast on 12 endpoints, output hold met, on the third pass | 796f761; fab80b2 | open |
+| Clock-pin slew | <= 150 ps at typical | 308 ps on 783 of 6,722 pins; third pass 218 ps on 53 pins | 796f761; fab80b2 | open |
+| Port skew | within the window of the mean | met on the first and third passes (the second missed in shift) | 796f761; fab80b2 | met |
 | Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | 3.59 ns, 0.81 ns at slow in func (own report on the final layout) | 796f761, `make signoff-checks` | open |
-| Slew, capacitance, fanout | none over | 559 slew and 68 capacitance pins at slow, fanout 16 on the SPI clock root; second pass 595 and 48, SPI fanout met | 796f761; 2708639 | open |
-| Antennas | none | 0; second pass 1 net | 796f761; 2708639 | open |
-| Routing rules | none | 7,557 Metal2, 1,604 Metal3, 727 Metal4 minimum-area, 3 Metal2 spacing; second pass none | 796f761; 2708639 | open |
+| Slew, capacitance, fanout | none over | 559 slew and 68 capacitance pins at slow, fanout 16 on the SPI clock root; third pass 516 and 40, SPI fanout met, 72 fanout misses in shift on the scan enable's tree | 796f761; fab80b2 | open |
+| Antennas | none | 0 on the first and third passes (1 net on the second) | 796f761; fab80b2 | met |
+| Routing rules | none | 7,557 Metal2, 1,604 Metal3, 727 Metal4 minimum-area, 3 Metal2 spacing on the first full pass; none on the second and third passes | 796f761; fab80b2 | met on the latest flow, open on the signed record |
 | Virus power, typical | recorded | 211.3 mW (macros 90.7, pads 77.5, clock 17.0, registers 10.6, logic 15.4) | 796f761 layout, `signoff --only power` | recorded |
 | Static IR drop at virus power | <= 1.6% per rail | VDD 1.47% (17.7 mV), VSS 1.11% (13.3 mV) | 796f761, first full pass | met |
 | Density | deck's limits | Activ 35.83%, GatPoly 15.41%, no window under its limit | 796f761, first full pass | met |
@@ -83,10 +86,12 @@ those misses called for; its run is recorded in
   converge, so the routed database passes through with its misses
   (runs/flow_6_channels.rst).
 - The spine between the bank rows is the most crowded band. In the second pass
-  the worst setup path runs through a net of 409 um between its pins that the
-  router drew at 881 fF, and bank 3's vote address registers sit 1,000 um from
-  bank 3. Both call for placement changes (room in the spine, each bank's
-  registers kept beside it), which have not been made.
+  the worst setup path ran through a net of 409 um between its pins that the
+  router drew at 881 fF; more horizontal room in the third pass cut setup to
+  -1.57 ns, but bank 3's vote address registers still sit 1,000 um from bank 3,
+  and keeping each bank's registers beside it is a placement change not made.
+- The shift-mode fanout misses (72 pins) sit on the scan enable's tree, which
+  the repair stages leave alone because every other mode holds it constant.
 - The clock trunk is not where the plan puts it: its non-default rule is
   defined on Metal4 and Metal5 only, and on the first full pass's layout the
   router drew its three nets on Metal2 and Metal3, where the rule gives no
