@@ -4,7 +4,11 @@ Third pass: horizontal room in the logic bands
 A run of the flow at commit ``fab80b2`` (RTL of ``c21f42a``) from synthesis to routing in the
 working build, judged by ``signoff run signoff/htt.toml --only
 slack,clocks,electrical,routing,antenna -j 8`` on the routed database (``build/signoff/third``).
-As for the second pass, finish, views and the decks were not run on it.
+The finish stage then streamed and filled its GDS (Activ 36.0%, GatPoly 15.5% by the fill
+report), and a second run of the command, ``--only
+lvs,equiv,rtl,structure,crossings,gatesim,power,ir -j 6`` (``build/signoff/third_b``), passed all
+eight checks: LVS 26 of 26, equivalence, the RTL match, structure, crossings, the gate-level
+bench (24 of 24), power and static drop. The DRC deck was not run on it.
 
 Change
 ------
@@ -55,3 +59,23 @@ The worst hold misses are at buffer 0's data inputs (``din[4]`` to ``A_DIN[4]``)
 slew is on the corridor filter's clock-gate scan enables, and the shift-mode fanout misses
 are on two buffers of the scan enable's tree (53 and 39 loads), which the repair stages leave
 alone because every mode but ``shift`` holds that net constant.
+
+Power and drop
+--------------
+
+=============================  ===================  ===================
+figure                         first full pass      third pass
+=============================  ===================  ===================
+virus power, typical           211.3 mW             217.1 mW
+clock power                    17.0 mW              22.5 mW
+static drop, VDD               17.7 mV (1.47%)      18.5 mV (1.55%)
+static drop, VSS               13.3 mV (1.11%)      13.2 mV (1.10%)
+=============================  ===================  ===================
+
+The stronger clock leaves and the balance stages of ``sg13g2_buf_8`` added 5.5 mW of clock
+power, and the VDD drop rose to 1.55% of the 1.6% limit, with the same hot spot in the spine
+beside bank 1 (1565, 1591 um; ``ir_vdd_third_pass.png``). The grid is unchanged. With 0.05
+points left, the next change to the load or the grid needs the denser TopMetal mesh over the
+spine named in the first full pass's record.
+
+.. image:: ir_vdd_third_pass.png

@@ -49,8 +49,10 @@ routing minimum-area and the kit's DRC deck do not. Every open item stands in
 fixes that those misses called for; their runs to a routed database, judged by
 the sign-off command's timing, electrical, routing and antenna checks, are
 recorded in [runs/flow_7_second_pass.rst](runs/flow_7_second_pass.rst) and
-[runs/flow_8_third_pass.rst](runs/flow_8_third_pass.rst). The third pass has no
-GDS yet, so the first full pass remains the signed record.
+[runs/flow_8_third_pass.rst](runs/flow_8_third_pass.rst). The third pass also
+streamed a filled GDS and passed LVS, equivalence, the RTL match, structure,
+crossings, the gate-level bench, power and static drop; the DRC deck has not
+run on it, so the first full pass remains the full record.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
@@ -72,7 +74,7 @@ GDS yet, so the first full pass remains the signed record.
 | Antennas | none | 0 on the first and third passes (1 net on the second) | 796f761; fab80b2 | met |
 | Routing rules | none | 7,557 Metal2, 1,604 Metal3, 727 Metal4 minimum-area, 3 Metal2 spacing on the first full pass; none on the second and third passes | 796f761; fab80b2 | met on the latest flow, open on the signed record |
 | Virus power, typical | recorded | 211.3 mW (macros 90.7, pads 77.5, clock 17.0, registers 10.6, logic 15.4) | 796f761 layout, `signoff --only power` | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.47% (17.7 mV), VSS 1.11% (13.3 mV) | 796f761, first full pass | met |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.47% (17.7 mV), VSS 1.11% (13.3 mV); third pass VDD 1.55% (18.5 mV) at 217.1 mW | 796f761, first full pass; fab80b2, third pass | met, 0.05 points of margin |
 | Density | deck's limits | Activ 35.83%, GatPoly 15.41%, no window under its limit | 796f761, first full pass | met |
 | DRC | none | M2.d 38,583, M3.d 10,017, M4.d 4,448 (minimum area), Pad.fR 906 (recommended pad exit), M2.b 1; well and latch-up decks still running when this was written | 796f761, first full pass | open |
 | LVS | match | 26 of 26 items pass | 796f761, first full pass | met |
