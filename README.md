@@ -76,7 +76,7 @@ run on it, so the first full pass remains the full record.
 | Virus power, typical | recorded | 211.3 mW (macros 90.7, pads 77.5, clock 17.0, registers 10.6, logic 15.4) | 796f761 layout, `signoff --only power` | recorded |
 | Static IR drop at virus power | <= 1.6% per rail | VDD 1.47% (17.7 mV), VSS 1.11% (13.3 mV); third pass VDD 1.55% (18.5 mV) at 217.1 mW | 796f761, first full pass; fab80b2, third pass | met, 0.05 points of margin |
 | Density | deck's limits | Activ 35.83%, GatPoly 15.41%, no window under its limit | 796f761, first full pass | met |
-| DRC | none | M2.d 38,583, M3.d 10,017, M4.d 4,448 (minimum area), Pad.fR 906 (recommended pad exit), M2.b 1; well and latch-up decks still running when this was written | 796f761, first full pass | open |
+| DRC | none | M2.d 38,583, M3.d 10,017, M4.d 4,448 (minimum area), Pad.fR 906 (recommended pad exit), M2.b 1; well and latch-up decks still running when this was written; third pass: the minimum-area part of the deck, run by hand, finds none | 796f761, first full pass; fab80b2 | open |
 | LVS | match | 26 of 26 items pass | 796f761, first full pass | met |
 | TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations in the GDS | 796f761, `make signoff-checks` | met |
 | Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,680 and 1,681 flops shift both patterns; 8,856 reset cycles, none unknown | 796f761 layout, scan check of 20afe61 | met |
