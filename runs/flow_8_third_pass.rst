@@ -9,7 +9,7 @@ report), and a second run of the command, ``--only
 lvs,equiv,rtl,structure,crossings,gatesim,power,ir -j 6`` (``build/signoff/third_b``), passed all
 eight checks: LVS 26 of 26, equivalence, the RTL match, structure, crossings, the gate-level
 bench (24 of 24), power and static drop. The sign-off DRC was not run on it. The part of the
-deck that had found the first full pass's 53,035 minimum-area markers (the ``extra5.drc`` that
+deck that had found the first full pass's 53,048 minimum-area markers (the ``extra5.drc`` that
 the command wrote for that run: minimum area, enclosure, fill and slit rules) was run by hand
 with KLayout on this GDS: 0 errors in 35 minutes, so keeping the router's patches cleared
 M2.d, M3.d and M4.d.
