@@ -12,8 +12,10 @@ of ``796f761``, in which the ECO stage only reports and passes the routed databa
 Times on 15 cores, with other runs beside it: synthesis to routing 53 minutes (routing 38),
 ECO 1, finish (DEF, seal ring, stream, fill) 10, views 2 minutes. The sign-off command's
 checks other than DRC took 31 minutes (LVS the longest); the DRC deck started at 10:24 and its
-well and latch-up parts (``extra0`` and ``extra4`` of the deck) were still running after more
-than two hours when this record was written.
+well and latch-up parts (``extra0`` and ``extra4`` of the deck) were still running four hours
+and 45 minutes later, when the session ended, so the run gave no DRC verdict, no
+``report.json`` and no figures of its own beyond those quoted here from its log and output
+folders.
 
 Sign-off command
 ----------------

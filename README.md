@@ -135,7 +135,8 @@ then `signoff run signoff/htt.toml` in full and the project's own checks through
 On the first full pass `make signoff` took 68 minutes from a clean checkout to
 the hand-off views (routing 38 of them), with other runs beside it on 15 cores.
 The sign-off command's checks other than DRC took 31 minutes; its DRC deck's
-well and latch-up parts were still running after more than two hours.
+well and latch-up parts were still running after four hours and 45 minutes,
+when the session ended, so that run has no DRC verdict of its own.
 
 The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang,
