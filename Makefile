@@ -10,6 +10,7 @@ RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 STAGE = flow/stage.sh
 B = $(FLOW_BUILD)
 K_VALUES = 6 8 10
+SIGNOFF_CORES ?= 8
 
 .PHONY: all synth synth-k floorplan macros scan pdn place stitch resize cts route eco finish views signoff \
   check-floorplan clean-flow
@@ -69,7 +70,7 @@ views: finish
 signoff: clean-flow
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/htt.toml --out build/signoff/full || status=1; \
+	signoff run signoff/htt.toml -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
 	SIGNOFF_RUN=build/signoff/full $(MAKE) signoff-checks || status=1; \
 	exit $$status
 
