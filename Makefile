@@ -54,14 +54,14 @@ route: cts
 	THREADS=8 $(STAGE) route openroad flow/route.tcl $(B)/grt.odb $(SDC_FILES)
 
 eco: route
-	STAGE_OUTPUT=$(B)/final.odb $(STAGE) eco openroad flow/eco.tcl $(B)/route.odb $(SDC_FILES)
+	STAGE_OUTPUT=$(B)/final.odb $(STAGE) eco openroad flow/eco.tcl $(B)/route.odb flow/extract.tcl $(SDC_FILES)
 
 finish: eco
 	STAGE_OUTPUT=$(B)/final.gds $(STAGE) finish sh flow/finish.sh $(B)/final.odb flow/finish.tcl flow/fill.py flow/stream.py
 
 views: finish
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner STAGE_OUTPUT=$(B)/views/htt_chip_$$corner.lib $(STAGE) views_$$corner openroad flow/views.tcl $(B)/final.odb $(SDC_FILES) || exit 1; \
+	  VIEW_CORNER=$$corner STAGE_OUTPUT=$(B)/views/htt_chip_$$corner.lib $(STAGE) views_$$corner openroad flow/views.tcl $(B)/final.odb flow/extract.tcl $(SDC_FILES) || exit 1; \
 	done
 
 # Rebuild every stage from a clean build and run every sign-off check
@@ -99,7 +99,7 @@ ci:
 # The project's own sign-off checks on the final database, netlist and GDS
 .PHONY: signoff-checks scan-shift clock-report check-tm2 xcheck-netlist
 signoff-checks:
-	SPEF=$(B)/views/htt_chip_slow.spef scripts/signoff_checks.sh $(B)/final.odb "" $(B)/final.gds
+	SPEF=$(B)/views/htt_chip_%c.spef scripts/signoff_checks.sh $(B)/final.odb "" $(B)/final.gds
 
 scan-shift: place
 	scripts/scan_shift.sh $(B)/stitch.odb

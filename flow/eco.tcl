@@ -1,21 +1,58 @@
-# Engineering change on the routed database
+# Engineering change on the routed database, in rounds
+# Each round times the extracted wires, repairs, legalizes the new and resized cells with every
+# other cell locked, routes again the nets whose pins changed or moved, and extracts the result.
+# The database with the fewest open items (the routed one included) becomes final.odb.
 source [file dirname [info script]]/common.tcl
-# The transmit outputs stay out of hold repair, as after the tree
 set ::clock_tree_built 1
-open_scenes route {slow fast} "set_false_path -hold -to \[get_ports {$transmit_data_ports}\]"
-set_dont_use $place_dont_use
-set_routing_layers -signal $route_layer_bottom-$signal_layer_top
-set block [ord::get_db_block]
 
-# Extract the routed wires and read them back, since the timer does not see them otherwise
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build/eco.spef
-  read_spef $::build/eco.spef
+# ECO settings, kept here so that a change of them reruns this stage alone
+set eco_rounds 2
+# Clock pins whose slew at slow exceeds this get a stronger driver (the limit is 150 ps at typical)
+set eco_clock_slew 0.15
+set eco_clock_upsize {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+# Margins of the repair, in percent of the limits and in ns
+set eco_slew_margin 10
+set eco_cap_margin 15
+set eco_setup_margin 0.05
+# Route again every net at a macro or pad pin, not only the nets that the change touched
+set eco_reroute_macro_nets 0
+# Tries at giving every pin an access point before routing
+set eco_access_tries 10
+
+# Extract in a session of its own, since extraction reorders the wires of the database it works
+# on (flow/extract.tcl), and read the SPEF at each corner's capacitance
+# The sign-off command times slow with the extracted capacitance scaled by 1.12 and fast by 0.88
+# (its max and min RC). Read unscaled, the third pass's worst setup path came out at -0.73 ns
+# here against -1.57 ns at sign-off; scaled, both read -1.57 ns.
+set corner_cap_scale {slow 1.12 typical 1.0 fast 0.88}
+set extract_script [file dirname [info script]]/extract.tcl
+proc extract {db spef} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  file delete $spef
+  exec openroad -no_splash -exit -threads 1 $::extract_script >& $spef.log
+  if {![file exists $spef]} {
+    puts "ERROR: extraction of $db wrote no SPEF, see $spef.log"
+    exit 1
+  }
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $::corner_cap_scale {
+    set scaled $text
+    if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+      puts "ERROR: $spef has no capacitance unit of 1 PF"
+      exit 1
+    }
+    set file [open $spef.$corner w]
+    puts -nonewline $file $scaled
+    close $file
+    # A second read under the same name replaces the first
+    read_spef -name $corner $spef.$corner
+  }
 }
 
-# Count what is left to repair
+# Count what is left to repair: scenes with a setup or hold miss, and pins over a limit
 proc open_violations {} {
   set count 0
   foreach scene [get_scenes *] {
@@ -25,9 +62,11 @@ proc open_violations {} {
       }
     }
   }
+  case_analysis unset
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set text [sta::redirect_string_end]
+  case_analysis set
   foreach line [split $text "\n"] {
     # The output pads' board loads stand above their own limits on purpose
     if {[regexp {VIOLATED} $line] && ![regexp {^u_pad_} $line]} {
@@ -37,63 +76,29 @@ proc open_violations {} {
   return $count
 }
 
-extract
-file delete $build/eco.rpt
-report_scenes $build/eco.rpt "routed, extracted, before the change"
-set violations [open_violations]
-puts "open violations: $violations"
-
-# The change is switched off: after it, the detailed router read the kept wires as 625,693
-# violations in its first pass (117,016 Metal2 minimum-area, 205,156 Metal3 shorts) and did not
-# converge, so the routed database passes through unchanged and its misses stay open.
-set eco_change 0
-set remaining $violations
-if {$violations > 0 && $eco_change} {
-  # Global routing of the routed nets, as the base for incremental routing of the changed ones
-  # The macro rows' channels keep their full capacity, as in the global routing stage.
-  foreach {layer adjustment} $channel_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# A net's pins with their cells' places, to find what a change touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
   }
-  foreach band [logic_bands] {
-    foreach {layer adjustment} $layer_adjustments {
-      set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
+  lsort $pins
+}
+proc reaches_macro {net} {
+  foreach iterm [$net getITerms] {
+    set type [[[$iterm getInst] getMaster] getType]
+    if {$type eq "BLOCK" || [string match PAD* $type]} {
+      return 1
     }
   }
-  remove_fillers
-  global_route -start_incremental
+  return 0
+}
 
-  # Record each cell's master and each net's pins with their places, to find what the change touches
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    lsort $pins
-  }
-  set pins_before {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
-  }
-
-  # Balance the clock tree and repair on the extracted wires
-  # Global-route parasitics read the tree's skew three times as large as extraction does, so the
-  # repair works on the extracted wires. New nets have none and are timed by wire load.
-  report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, before balancing"
-  balance_leaves eco
-  repair_design
-  repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-
-  # Legalize with every unchanged cell locked, so that only new and resized cells move
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+proc legalize_changed {masters} {
   set locked {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
         && [dict get $masters $name] eq [[$inst getMaster] getName]} {
@@ -105,23 +110,119 @@ if {$violations > 0 && $eco_change} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  return [llength $locked]
+}
 
-  # Take the wires off every net whose pins changed or moved, and off every net that reaches a
-  # macro or pad pin, and route those nets again
-  # Routing only those nets with every cell free to move stopped on wires left askew by moved
-  # neighbours (DRT-1010), and rerouting every net ran for an hour. With the other cells locked,
-  # the router still read the kept wires of 43 nets at the banks' and buffers' pins, and then of
-  # nets at the east pads' core pins, as askew (DRT-1010, begin on the pin off the track grid, end
-  # on the first track), so the nets at macro and pad pins are routed again as well.
-  proc reaches_macro {net} {
-    foreach iterm [$net getITerms] {
-      set type [[[$iterm getInst] getMaster] getType]
-      if {$type eq "BLOCK" || [string match PAD* $type]} {
-        return 1
+# Give every pin an access point before routing
+# A change's detailed routing stopped with DRT-1231 on an upsized clock buffer whose output pin
+# had no access point where the legalizer had put it. A resized cell with such a pin goes back to
+# its old master, and a new cell moves along its row; the check then runs again.
+proc fix_pin_access {masters} {
+  set dbu [$::block getDbUnitsPerMicron]
+  for {set try 1} {$try <= $::eco_access_tries} {incr try} {
+    utl::redirectStringBegin
+    set failed [catch {pin_access} error]
+    set text [utl::redirectStringEnd]
+    if {!$failed} {
+      puts "eco: every pin has an access point"
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      puts $text
+      puts "ERROR: pin access failed: $error"
+      exit 1
+    }
+    set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "ERROR: no cell $name for the pin $pin without access"
+      exit 1
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      puts "eco: $pin has no access point, $name goes back to [dict get $masters $name]"
+      replace_cell $name [dict get $masters $name]
+    } else {
+      lassign [$inst getLocation] x y
+      set step [expr {int(4 * $::site_width * $dbu) * ($try % 2 ? 1 : -1) * $try}]
+      puts "eco: $pin has no access point, $name moves by [expr {double($step) / $dbu}] um"
+      $inst setLocation [expr {$x + $step}] $y
+    }
+    legalize_changed $masters
+  }
+  puts "ERROR: pins without access points after $::eco_access_tries tries"
+  exit 1
+}
+
+# One round of change
+# Returns the router's marker count, or -1 where the router stopped.
+proc eco_round {round} {
+  global build block
+  # Global routing of the routed nets, as the base for incremental routing of the changed ones
+  # The macro rows' channels keep their full capacity, as in the global routing stage.
+  foreach {layer adjustment} $::channel_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  foreach band [logic_bands] {
+    foreach {layer adjustment} $::layer_adjustments {
+      set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # A stronger driver for every clock net whose sinks see a slew over the clock-pin limit
+  # The transmit leaves (sg13g2_buf_4, seven registers each) gave 218 ps at typical on the third
+  # pass, against 150 ps.
+  set upsized 0
+  set drivers {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */A_CLK] \
+                 [get_pins -quiet -hierarchical */B_CLK]] {
+    if {[get_property $pin slew_max] > $::eco_clock_slew} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] 1
+        }
       }
     }
-    return 0
   }
+  foreach name [dict keys $drivers] {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[dict exists $::eco_clock_upsize $master]} {
+      replace_cell $name [dict get $::eco_clock_upsize $master]
+      incr upsized
+    } else {
+      puts "eco: clock driver $name ($master) has no stronger replacement"
+    }
+  }
+  puts "eco round $round: $upsized clock drivers upsized"
+
+  # Repair slew, capacitance and fanout with the case analysis of every mode lifted, since the
+  # scan enable's tree switches in shift mode and the clock gates' test enables on the tester
+  # New nets have no extracted wires and are timed by wire load until the next round.
+  case_analysis unset
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  case_analysis set
+  repair_timing -setup -setup_margin $::eco_setup_margin
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0
+
+  set locked [legalize_changed $masters]
+  fix_pin_access $masters
+
+  # Take the wires off every net whose pins changed or moved, and route those nets again
+  # Routing only those nets with every cell free to move stopped on wires left askew by moved
+  # neighbours (DRT-1010); with the other cells locked it routes clean.
   set changed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -129,48 +230,96 @@ if {$violations > 0 && $eco_change} {
     }
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
-        || [reaches_macro $net]} {
+        || ($::eco_reroute_macro_nets && [reaches_macro $net])} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       incr changed
     }
   }
-  puts "eco: $changed nets changed, [llength $locked] cells held in place"
+  puts "eco round $round: $changed nets changed, $locked cells held in place"
   global_route -end_incremental -congestion_report_file $build/eco.congestion.rpt
 
+  # Diodes on the changed nets ahead of detailed routing: without them the first change's routing
+  # left 52 nets over the antenna rule, and each round of repair after it reran the router.
+  repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+
   # Fill and route in detail, repairing antennas
-  filler_placement $fill_cells
+  filler_placement $::fill_cells
   check_placement -verbose
   global_connect
   check_supply_pins
-  set_thread_count $route_thread_count
-  route_in_detail $build/eco.drc.rpt
-  check_antennas -report_file $build/eco.antenna.rpt
-  puts "router markers [router_markers $build/eco.drc.rpt]"
-
-  extract
-  report_scenes $build/eco.rpt "after the change"
-  report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, after the change"
-  set remaining [open_violations]
-  puts "open violations: $remaining"
-}
-
-# Keep the routed database when the change left more open items than it found
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco.drv.rpt
-# The database is copied rather than written when nothing changed, since extraction drops the
-# router's minimum-area patches from the wires (the sign-off command read 7,557 Metal2, 1,604
-# Metal3 and 727 Metal4 minimum-area misses on a database written after extraction).
-if {$violations > 0 && $remaining > $violations} {
-  puts "the change left $remaining open items against $violations, so the routed database is kept"
-  file copy -force $build/route.odb $build/final.odb
-} elseif {$violations == 0 || !$eco_change} {
-  if {$violations == 0} {
-    puts "nothing to repair, the routed database passes through unchanged"
-  } else {
-    puts "the change is switched off, the routed database passes through with $violations open items"
+  set_thread_count $::route_thread_count
+  # A stop of the router (DRT-1231, a pin without access point, is one that was met) drops the
+  # round rather than the stage, so that the best database so far goes on.
+  if {[catch {route_in_detail $build/eco_$round.drc.rpt} error]} {
+    puts "eco round $round: detailed routing stopped: $error"
+    set_thread_count $::thread_count
+    return -1
   }
-  file copy -force $build/route.odb $build/final.odb
-} else {
-  write_db $build/final.odb
+  set_thread_count $::thread_count
+  check_antennas -report_file $build/eco_$round.antenna.rpt
+  set markers [router_markers $build/eco_$round.drc.rpt]
+  puts "eco round $round: router markers $markers"
+  return $markers
 }
+
+# The routed database, with a scene for each mode at slow, typical and fast
+# The transmit outputs stay out of hold repair, as after the tree.
+read_db $build/route.odb
+foreach corner [dict keys $corner_cap_scale] {
+  foreach lib [set ::${corner}_libs] {
+    read_liberty $lib
+  }
+}
+foreach mode $modes {
+  set sdc $build/scratch_$mode.sdc
+  set file [open $sdc w]
+  puts $file "source $constraints_dir/$mode.sdc\nset_false_path -hold -to \[get_ports {$transmit_data_ports}\]"
+  close $file
+  read_sdc -mode $mode $sdc
+}
+extract $build/route.odb $build/eco_0.spef
+foreach mode $modes {
+  foreach corner [dict keys $corner_cap_scale] {
+    define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs] -spef $corner
+  }
+}
+# New nets are estimated from the layers' parasitics until they are routed and extracted.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+set_dont_use $place_dont_use
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top
+set block [ord::get_db_block]
+
+file delete $build/eco.rpt
+report_scenes $build/eco.rpt "routed, extracted, before the change"
+report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, before the change"
+set best_db $build/route.odb
+set best [open_violations]
+puts "eco: $best open items on the routed database"
+
+for {set round 1} {$round <= $eco_rounds && $best > 0} {incr round} {
+  set markers [eco_round $round]
+  if {$markers != 0} {
+    puts "eco round $round: the router left $markers markers (-1: it stopped), so the round is dropped"
+    break
+  }
+  write_db $build/eco_$round.odb
+  extract $build/eco_$round.odb $build/eco_$round.spef
+  report_scenes $build/eco.rpt "after round $round"
+  report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, after round $round"
+  set remaining [open_violations]
+  puts "eco round $round: $remaining open items"
+  if {$remaining <= $best} {
+    set best $remaining
+    set best_db $build/eco_$round.odb
+  }
+}
+
+# The chosen database is copied, not written again
+case_analysis unset
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco.drv.rpt
+case_analysis set
+file copy -force $best_db $build/final.odb
+puts "eco: final.odb is [file tail $best_db] with $best open items"

@@ -13,10 +13,23 @@ set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
 
-# Extract the routed wires and time with them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/htt_chip_$corner.spef
+# Extract the routed wires as the sign-off command does (flow/extract.tcl), scale the capacitance
+# to this corner as it does (1.12 at slow, 0.88 at fast), and time with them
+set cap_scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+set ::env(EXTRACT_DB) $build/final.odb
+set ::env(EXTRACT_SPEF) $views/htt_chip_$corner.unscaled.spef
+exec openroad -no_splash -exit -threads 1 [file dirname [info script]]/extract.tcl >& $views/extract_$corner.log
+set file [open $views/htt_chip_$corner.unscaled.spef]
+set text [read $file]
+close $file
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $cap_scale PF" text]} {
+  puts "ERROR: the extracted SPEF has no capacitance unit of 1 PF"
+  exit 1
+}
+set file [open $views/htt_chip_$corner.spef w]
+puts -nonewline $file $text
+close $file
+file delete $views/htt_chip_$corner.unscaled.spef
 read_spef $views/htt_chip_$corner.spef
 
 # Timing model of the chip at its ports

@@ -121,9 +121,15 @@ foreach net [$block getNets] {
     }
   }
 }
+# A %c in CLOCK_SPEF stands for the corner, whose view carries its own capacitance scale.
 if {[info exists ::env(CLOCK_SPEF)]} {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics "SPEF $::env(CLOCK_SPEF)"
+  set spef [string map [list %c $corner] $::env(CLOCK_SPEF)]
+  if {![file exists $spef]} {
+    puts "clock_report: FAIL, no SPEF $spef"
+    exit 1
+  }
+  read_spef $spef
+  set parasitics "SPEF $spef"
 } elseif {$routed} {
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   set parasitics "extracted from the routed wires"

@@ -7,7 +7,8 @@ netlist=${2:-}
 gds=${3:-build/flow/final.gds}
 placed=${PLACED_DB:-build/flow/stitch.odb}
 signoff_run=${SIGNOFF_RUN:-build/signoff/htt}
-spef=${SPEF:-build/flow/final.spef}
+# SPEF may hold %c, which stands for the corner (slow, typical, fast)
+spef=${SPEF:-build/flow/views/htt_chip_%c.spef}
 out=build/checks
 logs=$out/logs
 mkdir -p "$logs"
@@ -44,7 +45,7 @@ result scan_shift "$verdict" "$figure"
 # Insertion delay, skew and clock slew at every corner and mode
 echo "signoff_checks: clock tree on $database (log $logs/clock_report.log)"
 rm -f "$out/clock/summary.txt"
-if [ -f "$spef" ]; then
+if [ -f "$(echo "$spef" | sed 's/%c/slow/')" ]; then
   export CLOCK_SPEF=$spef
 fi
 if CLOCK_DB=$database openroad -no_splash -exit -threads 4 scripts/clock_report.tcl > "$logs/clock_report.log" 2>&1; then
