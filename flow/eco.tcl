@@ -16,6 +16,8 @@ set eco_cap_margin 15
 set eco_setup_margin 0.05
 # Route again every net at a macro or pad pin, not only the nets that the change touched
 set eco_reroute_macro_nets 0
+# Antenna ratio margin, in percent, of the diodes put in ahead of detailed routing
+set eco_antenna_margin 30
 # Tries at giving every pin an access point before routing
 set eco_access_tries 10
 
@@ -153,6 +155,64 @@ proc fix_pin_access {masters} {
   exit 1
 }
 
+# Take the SPI clock mux's rx_clk input from higher up the rx_clk tree
+# In shift the SPI domain's registers take rx_clk through the mux below the SPI tree. With the
+# mux's input on a leaf net they were the latest sinks of the tree (3.71 ns at slow against 3.07
+# for the rest), and the skew in shift was 1.09 ns against the limit of 0.6 ns. The input moves
+# to the ancestor net whose arrival, plus the delay from the mux's input to the SPI registers,
+# comes nearest the mean arrival of the other registers, among nets with room for one more load.
+proc balance_test_clock {} {
+  set mux_input [get_pins -quiet *u_spi_clock_mux.u_cell/A1]
+  if {[llength $mux_input] != 1} {
+    puts "ERROR: no single SPI clock mux input"
+    exit 1
+  }
+  set mux_iterm [sta::sta_to_db_pin $mux_input]
+  set input_arrival [get_property $mux_input arrival_max_rise]
+  set spi_latest 0.0
+  set rx_sum 0.0
+  set rx_count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match *u_spi.* [get_full_name $pin]]} {
+      set spi_latest [expr {max($spi_latest, $arrival)}]
+    } else {
+      set rx_sum [expr {$rx_sum + $arrival}]
+      incr rx_count
+    }
+  }
+  set below [expr {$spi_latest - $input_arrival}]
+  set target [expr {$rx_sum / $rx_count - $below}]
+  puts [format "eco: SPI clock mux input at %.3f ns, SPI registers %.3f ns below it, target %.3f ns" \
+    $input_arrival $below $target]
+  set net [$mux_iterm getNet]
+  set best $net
+  set best_error [expr {abs($input_arrival - $target)}]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {} || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads < $::max_fanout && abs($arrival - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $target)}]
+    }
+  }
+  if {$best ne [$mux_iterm getNet]} {
+    puts "eco: SPI clock mux input moves from [[$mux_iterm getNet] getName] to [$best getName]"
+    $mux_iterm disconnect
+    $mux_iterm connect $best
+  }
+}
+
 # One round of change
 # Returns the router's marker count, or -1 where the router stopped.
 proc eco_round {round} {
@@ -180,6 +240,8 @@ proc eco_round {round} {
       dict set pins_before [$net getName] [net_pins $net]
     }
   }
+
+  balance_test_clock
 
   # A stronger driver for every clock net whose sinks see a slew over the clock-pin limit
   # The transmit leaves (sg13g2_buf_4, seven registers each) gave 218 ps at typical on the third
@@ -242,7 +304,9 @@ proc eco_round {round} {
 
   # Diodes on the changed nets ahead of detailed routing: without them the first change's routing
   # left 52 nets over the antenna rule, and each round of repair after it reran the router.
-  repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+  # The margin is wider than the routing stage's, since the incremental global routes of the
+  # changed nets matched their detailed routes less well: with 10%, 100 nets broke the rule.
+  repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::eco_antenna_margin
 
   # Fill and route in detail, repairing antennas
   filler_placement $::fill_cells
