@@ -352,7 +352,11 @@ foreach mode $modes {
 # New nets are estimated from the layers' parasitics until they are routed and extracted.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
-set_dont_use $place_dont_use
+# The change buffers with sg13g2_buf_4 and stronger: timed by wire load until extracted, the
+# sg13g2_buf_1 and _2 cells that the first change put on the scan enable's tree and on the vote
+# unit's row fanout came out at 1 to 1.9 ns of slew once routed (setup -1.76 ns at slow in func,
+# -0.50 ns in shift, from -1.57 ns and +0.26 ns).
+set_dont_use [concat $place_dont_use sg13g2_buf_1 sg13g2_buf_2]
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
 
