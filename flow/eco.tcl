@@ -7,8 +7,10 @@ set ::clock_tree_built 1
 
 # ECO settings, kept here so that a change of them reruns this stage alone
 set eco_rounds 2
-# Clock pins whose slew at slow exceeds this get a stronger driver (the limit is 150 ps at typical)
-set eco_clock_slew 0.15
+# Clock pins whose slew at typical exceeds this get a stronger driver (the limit is 150 ps at
+# typical). Judged at slow, 0.15 ns picked 725 pins where 53 miss at typical, and upsizing their
+# 111 drivers raised the skew at slow from 0.54 to 0.71 ns.
+set eco_clock_slew 0.14
 set eco_clock_upsize {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 # Margins of the repair, in percent of the limits and in ns
 set eco_slew_margin 10
@@ -248,9 +250,16 @@ proc eco_round {round} {
   # pass, against 150 ps.
   set upsized 0
   set drivers {}
-  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */A_CLK] \
-                 [get_pins -quiet -hierarchical */B_CLK]] {
-    if {[get_property $pin slew_max] > $::eco_clock_slew} {
+  set typical [get_scenes *_typical]
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */A_CLK] [get_pins -quiet */B_CLK]] {
+    sta::redirect_string_begin
+    report_slews -scenes $typical -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      puts "ERROR: no slew read at [get_full_name $pin]: $text"
+      exit 1
+    }
+    if {max($rise, $fall) > $::eco_clock_slew} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
