@@ -109,6 +109,24 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 
      - flow_8_third_pass
+   * - second full pass (34e0594), clean checkout
+     - sign-off
+     - -1.57 (sign-off)
+     - -49.3 (sign-off)
+     - -0.25 (sign-off, slow)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - signoff_2_clean_checkout
+   * - ECO round 1, trial (d5d7219)
+     - ECO
+     - -1.76 (ECO, extracted as sign-off)
+     - -73.1
+     - +0.08 (ECO)
+     - 
+     - 0
+     - 
+     - flow_9_eco
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -83,31 +83,34 @@ Closed: everything in the table marked met. Open: the rows marked open.
 
 ## Known weaknesses
 
-- The ECO stage's change is switched off: after an incremental repair the
-  detailed router read the kept wires as 625,693 violations and did not
-  converge, so the routed database passes through with its misses
-  (runs/flow_6_channels.rst).
-- The spine between the bank rows is the most crowded band. In the second pass
-  the worst setup path ran through a net of 409 um between its pins that the
-  router drew at 881 fF; more horizontal room in the third pass cut setup to
-  -1.57 ns, but bank 3's vote address registers still sit 1,000 um from bank 3,
-  and keeping each bank's registers beside it is a placement change not made.
-- The shift-mode fanout misses (72 pins) sit on the scan enable's tree, which
-  the repair stages leave alone because every other mode holds it constant.
-- The clock trunk is not where the plan puts it: its non-default rule is
-  defined on Metal4 and Metal5 only, and on the first full pass's layout the
-  router drew its three nets on Metal2 and Metal3, where the rule gives no
-  width, so the trunk runs at default width and spacing instead of on Metal5
-  at double width.
-- The kit's DRC deck flags the recommended 7 um exit rule (Pad.fR) at every pad,
-  where the bond pad abuts the pad cell's pad pin.
-- The flow's own slack reports left out the `path delay` group until commit
-  2708639, so flow figures before it miss the SPI-to-core bound.
+- The kit's extra DRC rules (among them its well, latch-up and minimum-area
+  rules) are left out of the sign-off run, as a release of over 10,000 cells
+  leaves them out: run flat on one core they had not finished after four hours
+  and 45 minutes on the first full pass. Their minimum-area part, run by hand
+  on the third pass's GDS, found nothing; the rest has not run on any layout
+  of the chip.
+- The stages before the ECO estimate wires without the sign-off command's
+  capacitance scale (1.12 at slow): global routing read -0.55 ns of setup where
+  sign-off reads -1.57 ns on the routed result, so the ECO carries the rest of
+  the repair. In the ECO, setup repair on extracted nets can resize cells and
+  swap pins but not buffer (`RSZ-0075 makeBufferedNet failed`).
+- The placement stage's repair builds fanout trees of `sg13g2_buf_1` up to ten
+  levels deep (the vote unit's row address); these trees carry the worst setup
+  paths after the ECO's first round.
+- The spine between the bank rows is the most crowded band, and bank 3's vote
+  address registers sit 1,000 um from bank 3; keeping each bank's registers
+  beside it is a placement change not made.
+- The clock trunk is not held to Metal5 as the plan puts it: its double-width
+  rule covers Metal2 to Metal5 and the router chooses among them.
+- The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
+  bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
+  and does not count them.
+- The static drop on VDD is 1.55% against 1.6%: 0.05 points of margin, with no
+  change to the grid since the first full pass.
 - The own clock report and the sign-off command measure the tree differently
   (the own report takes the latest and earliest arrival over every register and
   macro clock pin at one corner; the command judges clock-pin slew and the
-  registers on port paths against their mean), and neither limit of the own
-  report is met.
+  registers on port paths against their mean).
 - The bench takes about 36 s of its 40 s budget; the SDC and the crossing
   entries name four synthesized nets; three mutants survive that no functional
   run reaches (doc/verification.rst).
@@ -132,11 +135,10 @@ for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
 `make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
 
-On the first full pass `make signoff` took 68 minutes from a clean checkout to
-the hand-off views (routing 38 of them), with other runs beside it on 15 cores.
-The sign-off command's checks other than DRC took 31 minutes; its DRC deck's
-well and latch-up parts were still running after four hours and 45 minutes,
-when the session ended, so that run has no DRC verdict of its own.
+On the second full pass (commit 34e0594) `make signoff` took 98 minutes from a
+clean checkout on 15 cores with other runs beside it: 58 to the hand-off views
+(detailed routing 28 of them), then the sign-off command and the own checks 40,
+of which the DRC deck took 32.
 
 The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang,
