@@ -86,8 +86,11 @@ constraints once read.
    CLOCK_DB=build/flow/cts.odb openroad -no_splash -exit scripts/clock_report.tcl
 
 Each session loads the corner's Liberty, reads the mode's SDC with
-``clock_tree_built`` set, and takes parasitics from ``CLOCK_SPEF`` when given,
-else extracts them from a routed database, else estimates them from placement.
+``clock_tree_built`` set, and takes parasitics from ``CLOCK_SPEF`` when given (a
+``%c`` in it stands for the corner, so that each corner reads its own view's SPEF,
+extracted as the sign-off command extracts and scaled to the corner's
+capacitance), else extracts them from a routed database, else estimates them
+from placement. ``make signoff-checks`` gives it the hand-off views' SPEFs.
 The on-chip variation derates are set to 1.0, so that the figures are nominal
 insertion delays. For every register and macro clock pin on ``rx_clk``, the
 script follows the latest rising arrival back to its edge at the ``rx_clk``
