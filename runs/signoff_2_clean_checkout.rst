@@ -13,8 +13,7 @@ The kit's extra DRC rules are left out (``[decks] extra_rules = false`` in
 core, and on the first full pass their well and latch-up parts had not finished after four
 hours and 45 minutes. The command prints this on every run. The extra rules' minimum-area part
 was run by hand on the third pass's GDS, which this run rebuilt unchanged, and found nothing
-(``flow_8_third_pass.rst``); their well, latch-up and other parts have not run on any layout of
-the chip.
+(``flow_8_third_pass.rst``), and the kit's whole deck was run by hand on this run's GDS (below).
 
 Times on 15 cores, with other runs beside it: 98 minutes in all. Synthesis to routing 47
 minutes (global routing 12, detailed routing 28), ECO 1 (it only reported: the change was
@@ -38,6 +37,19 @@ DRC: the deck ran 591 KLayout rules and the density rules and found 0 violations
 (``drc_violations`` 0). It noted 906 markers inside the kit's pad cells, where the bond pad meets
 its I/O cell (Pad.fR on Metal2 to TopMetal2), as not counted. The GDS holds every shape and cell
 of the database.
+
+The kit's whole deck, extra rules included, by hand
+---------------------------------------------------
+
+The kit's own ``run_drc.py`` was run on the GDS that this run checked (the command's
+``drc/checked.gds``), in deep mode, split over six processes, without the density rules (which
+the command ran): ``run_drc.py --path=checked.gds --topcell=htt_chip --run_mode=deep --mp=6
+--no_density``. Its 37 rule tables, among them ``nwell``, ``latchup``, ``metaln`` (minimum area)
+and ``pad``, finished in 15 minutes. All but one found no marker; ``pad`` found the 906 Pad.fR
+markers that the command notes inside the kit's pad cells (548 on Metal2, 98 on TopMetal2 and
+65 on each of Metal3 to TopMetal1). A last pass of the deck over its geometry rules, which the
+``offgrid`` and ``angle`` tables had already covered with no marker, was still running when
+this was written.
 
 Worst path of each mode
 -----------------------

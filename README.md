@@ -75,7 +75,7 @@ Closed: everything in the table marked met. Open: the rows marked open.
 | Virus power, typical | recorded | 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | 34e0594, second full pass | recorded |
 | Static IR drop at virus power | <= 1.6% per rail | VDD 1.55% (18.5 mV), VSS 1.10% (13.2 mV) | 34e0594, second full pass | met, 0.05 points of margin |
 | Density | deck's limits | no window under or over its limit | 34e0594, second full pass | met |
-| DRC | none | 0 markers from 591 rules and the density rules; the extra rules not run | 34e0594, second full pass | met, extra rules not run |
+| DRC | none | 0 markers from 591 rules and the density rules; the extra rules not run by the command (by hand: 0 beyond the kit pads' Pad.fR) | 34e0594, second full pass | met, extra rules outside the command |
 | LVS | match | 26 of 26 items | 34e0594, second full pass | met |
 | TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | 34e0594, second full pass (`make signoff-checks`) | met |
 | Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,680 and 1,681 flops shift both patterns; 8,856 reset cycles, none unknown | 34e0594, second full pass (`make signoff-checks`) | met |
@@ -86,9 +86,11 @@ Closed: everything in the table marked met. Open: the rows marked open.
 - The kit's extra DRC rules (among them its well, latch-up and minimum-area
   rules) are left out of the sign-off run, as a release of over 10,000 cells
   leaves them out: run flat on one core they had not finished after four hours
-  and 45 minutes on the first full pass. Their minimum-area part, run by hand
-  on the third pass's GDS, found nothing; the rest has not run on any layout
-  of the chip.
+  and 45 minutes on the first full pass. The kit's whole deck, extra rules
+  included, run by hand in deep mode on the second full pass's GDS, found
+  nothing but the 906 Pad.fR markers at the kit's pads
+  (runs/signoff_2_clean_checkout.rst); that hand run is not the sign-off
+  command's verdict.
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): global routing read -0.55 ns of setup where
   sign-off reads -1.57 ns on the routed result, so the ECO carries the rest of
