@@ -6,7 +6,8 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 
 # ECO settings, kept here so that a change of them reruns this stage alone
-set eco_rounds 2
+# One round: the second round of the trial of 254fec7 put delay cells on fanout nets (below)
+set eco_rounds 1
 # Clock pins whose slew at typical exceeds this get a stronger driver (the limit is 150 ps at
 # typical). Judged at slow, 0.15 ns picked 725 pins where 53 miss at typical, and upsizing their
 # 111 drivers raised the skew at slow from 0.54 to 0.71 ns.
@@ -78,6 +79,15 @@ proc open_violations {} {
     }
   }
   return $count
+}
+
+# Worst setup slack over every scene
+proc worst_setup {} {
+  set worst 1e9
+  foreach scene [get_scenes *] {
+    set worst [expr {min($worst, [scene_slack $scene max])}]
+  }
+  return $worst
 }
 
 # A net's pins with their cells' places, to find what a change touches
@@ -286,7 +296,9 @@ proc eco_round {round} {
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   case_analysis set
   repair_timing -setup -setup_margin $::eco_setup_margin
+  unset_dont_use sg13g2_dlygate*
   repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0
+  set_dont_use $::eco_dont_use
 
   set locked [legalize_changed $masters]
   fix_pin_access $masters
@@ -365,7 +377,11 @@ set_wire_rc -clock -layer $clock_estimate_layer
 # sg13g2_buf_1 and _2 cells that the first change put on the scan enable's tree and on the vote
 # unit's row fanout came out at 1 to 1.9 ns of slew once routed (setup -1.76 ns at slow in func,
 # -0.50 ns in shift, from -1.57 ns and +0.26 ns).
-set_dont_use [concat $place_dont_use sg13g2_buf_1 sg13g2_buf_2]
+# Delay cells serve hold repair alone: with the weak buffers barred, repair_design took
+# sg13g2_dlygate4sd3_1 as its smallest buffer for fanout, and the trial of 254fec7 read -5.94 ns
+# of setup at slow through three of them in a row (2 ns each).
+set eco_dont_use [concat $place_dont_use sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*]
+set_dont_use $eco_dont_use
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
 
@@ -374,7 +390,8 @@ report_scenes $build/eco.rpt "routed, extracted, before the change"
 report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, before the change"
 set best_db $build/route.odb
 set best [open_violations]
-puts "eco: $best open items on the routed database"
+set best_setup [worst_setup]
+puts "eco: $best open items on the routed database, worst setup slack $best_setup ns"
 
 for {set round 1} {$round <= $eco_rounds && $best > 0} {incr round} {
   set markers [eco_round $round]
@@ -387,9 +404,14 @@ for {set round 1} {$round <= $eco_rounds && $best > 0} {incr round} {
   report_scenes $build/eco.rpt "after round $round"
   report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, after round $round"
   set remaining [open_violations]
-  puts "eco round $round: $remaining open items"
-  if {$remaining <= $best} {
+  set setup [worst_setup]
+  set antennas [check_antennas]
+  puts "eco round $round: $remaining open items, worst setup slack $setup ns, $antennas antenna nets"
+  # A round is kept only if it leaves fewer open items, no worse setup and no antenna miss: the
+  # trial of 254fec7 kept a second round by its count of items alone, at -5.94 ns of setup.
+  if {$remaining <= $best && $setup >= $best_setup - 0.01 && $antennas == 0} {
     set best $remaining
+    set best_setup $setup
     set best_db $build/eco_$round.odb
   }
 }

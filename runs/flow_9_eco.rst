@@ -39,6 +39,10 @@ routed (third pass)                  -1.570          -53.76          -0.250     
                                                                      shift -0.080)
 round 1, trial of ``d5d7219``        -1.760          -73.13          +0.080          363
                                      (shift -0.500)                  (fast +0.010)
+round 1, clean checkout of           -1.930          -113.86         +0.140          350
+``254fec7``                          (shift -0.840)                  (fast +0.030)
+round 2, same run                    -5.940          -532.08         +0.090          276
+                                     (shift +0.140)                  (fast +0.040)
 ===================================  ==============  ==============  ==============  =========
 
 Open items are scenes with a setup or hold miss plus pins over a slew, capacitance or fanout
@@ -76,3 +80,26 @@ registers they were the latest sinks, 3.71 ns against 3.07 ns for the rest, and 
 report's skew in ``shift`` was 1.09 ns. The ECO moves the input to the ancestor net whose arrival
 plus those 0.72 ns comes nearest the other registers' mean, among nets with room for a load:
 ``clknet_5_24_0_clk``, which brings the SPI registers to 3.00 ns on the routed database.
+
+The clean checkout of ``254fec7``
+---------------------------------
+
+``make signoff`` from a clean clone (started at ``06b6f05``; the clone was brought to
+``254fec7`` while it routed, before its ECO stage began, and the two commits differ only in
+``flow/eco.tcl``) ran both rounds. Round 1 moved the SPI clock mux's input (from
+``clknet_leaf_83_clk`` to ``clknet_5_24_0_clk``), upsized 42 clock drivers (clock pins over
+0.14 ns at typical; 13 drivers were already the strongest buffer), inserted 328 buffers for
+slew, capacitance and fanout and 62 hold buffers, and rerouted 956 nets. Hold was met at every
+corner (+0.14 ns at slow), but setup fell to -1.93 ns in ``func`` and -0.84 ns in ``shift``.
+Round 2 inserted 176 more buffers and 17 hold buffers and rerouted 521 nets: hold stayed met
+and ``shift`` setup recovered to +0.14 ns, but ``func`` setup fell to -5.94 ns (-532 ns in all),
+and one net stayed over the antenna rule after five rounds of repair. The stage kept round 2,
+since it counted open items alone (276 against 350 and 845).
+
+The cause is in the buffers. With ``sg13g2_buf_1`` and ``_2`` barred, ``repair_design`` took
+``sg13g2_dlygate4sd3_1``, a delay cell, as its smallest buffer for fanout: the worst path
+(buffer 0's ``read_data_q[25]`` to the corridor filter's ``offset_1_q[6]``) runs through three of
+them in a row (``fanout27826``, ``fanout27825``, ``fanout27814``, 2.0 to 2.4 ns each). Round 1's
+worst path had one (``fanout27450``, 2.13 ns). The delay cells are now barred from everything
+but hold repair, a round is kept only if it leaves no worse setup and no antenna miss as well as
+fewer open items, and the stage runs one round.
