@@ -43,6 +43,8 @@ round 1, clean checkout of           -1.930          -113.86         +0.140     
 ``254fec7``                          (shift -0.840)                  (fast +0.030)
 round 2, same run                    -5.940          -532.08         +0.090          276
                                      (shift +0.140)                  (fast +0.040)
+round 1, trial of ``6913c1a``        -0.730          -25.81          +0.090          359
+(working build)                      (shift +1.180)                  (fast +0.020)
 ===================================  ==============  ==============  ==============  =========
 
 Open items are scenes with a setup or hold miss plus pins over a slew, capacitance or fanout
@@ -103,3 +105,68 @@ them in a row (``fanout27826``, ``fanout27825``, ``fanout27814``, 2.0 to 2.4 ns 
 worst path had one (``fanout27450``, 2.13 ns). The delay cells are now barred from everything
 but hold repair, a round is kept only if it leaves no worse setup and no antenna miss as well as
 fewer open items, and the stage runs one round.
+
+Sign-off of that clean-checkout run
+-----------------------------------
+
+The run went on to the filled GDS, the views, ``signoff run signoff/htt.toml -j 8 --record``
+and the own checks, in 197 minutes in all (the ECO's two rounds 103 of them). Its verdict:
+``SIGNOFF FAIL htt (not signed off): 24 passed; failed: antenna; open: slack, clocks,
+electrical``.
+
+==========================  ===========================  ===========================================
+item                        second full pass (34e0594)   clean checkout of 254fec7 (ECO round 2)
+==========================  ===========================  ===========================================
+setup, slow, func/bist      -1.573 ns, 96 endpoints      -5.942 ns, 340 endpoints, 527.8 ns in all
+setup, shift                +0.26 ns                     +0.14 ns
+hold, every mode            -0.248 ns (slow),            met: +0.094 ns (slow), +0.082 ns (typical),
+                            -0.147 ns (fast)             +0.043 ns (fast)
+clock-pin slew, typical     218 ps on 53 pins            312 ps on 23 pins
+slew / capacitance, slow    516 / 40 pins                114 / 22 pins (worst 2.09 ns on buffer 0's
+                                                         ``A_DIN[14]``, behind a delay cell)
+fanout in shift             72 pins                      met
+antenna                     0 nets                       1 net (ratio 414 on Metal2, a table
+                                                         clock gate's scan enable)
+routing, DRC, LVS           pass, 0, 26 of 26            pass, 0, 26 of 26
+power, drop (VDD)           217.1 mW, 1.55%              217.6 mW, 1.55%
+own clock report, slow      func 3.07 / 0.45 ns,         func 3.32 / 0.67 ns, shift 3.60 / 0.95 ns
+(insertion / skew)          shift 3.71 / 1.09 ns
+==========================  ===========================  ===========================================
+
+The own clock report read different SPEFs in the two runs: in the first, the slow view's SPEF
+(the platform's rules, capacitance not scaled) at every corner; in the second, each corner's
+view, extracted as sign-off extracts and scaled to the corner (1.12 at slow). Its ``func`` figures
+therefore do not compare one to one; in ``shift`` the SPI registers came down from 3.71 to
+3.60 ns while the rest rose.
+
+The run's ``--record`` wrote its figures to ``runs/signoff.csv`` in the clone; the committed
+file keeps the second full pass's.
+
+One round without delay cells (``6913c1a``)
+-------------------------------------------
+
+The stage of ``6913c1a`` ran in the working build on the same routed database, in 51 minutes.
+It moved the SPI clock mux's input as before, upsized the same 42 clock drivers, inserted 328
+buffers (``sg13g2_buf_4`` and stronger) for slew, capacitance and fanout and 62 hold buffers,
+resized 50 cells and swapped pins on 56 for setup, and rerouted 928 nets with 43,557 cells
+locked. The router ended with 0 markers and three rounds of antenna repair took 101 nets to
+none. On the extraction read back: setup -0.73 ns at slow in ``func`` and ``bist`` (-25.8 ns in
+all, from -1.57 and -53.8), +1.18 ns in ``shift``; hold +0.09, +0.06 and +0.02 ns at slow,
+typical and fast; 359 open items. The ECO's own clock figures at slow in ``func``: insertion
+3.477 ns, skew 0.681 ns (before the change 3.374 and 0.535 ns). The stage kept the round.
+
+Sign-off figures of that database (``signoff run signoff/htt.toml --only
+slack,clocks,electrical,antenna,routing -j 10 --out build/signoff/eco4``; the GDS, DRC, LVS,
+power and drop were not run on it):
+
+* setup -0.726 ns at slow in ``func`` and ``bist``, ``u_core.readout_list_reg/Q`` to
+  ``u_core.u_tx.second_half_q[14]_reg/D``, 43 of 16,042 endpoints, 21.4 ns in all; met at
+  typical and fast and in ``shift`` (+1.18 ns);
+* hold met in every mode and corner: +0.092 ns at slow, +0.056 ns at typical, +0.021 ns at fast;
+* clock-pin slew 246 ps at typical on 20 of 6,722 pins (worst behind a table clock gate's leaf,
+  already ``sg13g2_buf_16``); port skew passes (0.23 ns at slow in ``func``, 0.71 of 1.2 ns in
+  ``shift``);
+* at slow 69 pins over the slew limit (worst 3.30 ns at ``wire26114/A``) and 20 over
+  capacitance (worst 380 fF); 2 slew and 3 capacitance pins at typical, 1 at fast; the shift
+  fanout misses are gone;
+* antennas 0 nets; routing 0 violations, 0 opens, 0 shorts.

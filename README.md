@@ -12,7 +12,7 @@ and an SPI register port.
 
 ![Routed chip](runs/layout_routed.png)
 
-The picture shows the routed chip of the first full pass: two rows of four banks
+The picture shows the routed chip of the second full pass (commit 34e0594): two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -51,6 +51,16 @@ rules were left out, as at a release of this size (see Known weaknesses). The
 first full pass (796f761, [runs/signoff_1_first_full_pass.rst](runs/signoff_1_first_full_pass.rst))
 had no DRC verdict, since those extra rules had not finished.
 
+Since then the ECO stage repairs the routed database (runs/flow_9_eco.rst). Its
+trial at commit 6913c1a on the same routed database, judged by the sign-off
+command's `slack`, `clocks`, `electrical`, `antenna` and `routing` checks, met
+hold in every mode and corner and cut setup to -0.726 ns (43 endpoints); a
+clean-checkout `make signoff` of that commit has not run, so its GDS has not
+been through DRC, LVS or the drop analysis. A clean-checkout run of the ECO's
+previous form (254fec7) went through the whole sign-off: DRC 0, LVS 26 of 26,
+hold met, but setup -5.94 ns, since its repair had used delay cells as fanout
+buffers (fixed at 6913c1a).
+
 Closed: everything in the table marked met. Open: the rows marked open.
 
 | Target | Limit | Measured | Commit, run | Status |
@@ -64,13 +74,13 @@ Closed: everything in the table marked met. Open: the rows marked open.
 | Equivalence, RTL match, structure, crossings | pass | pass | 34e0594, second full pass | met |
 | Cells (K = 8) | 62,000 ceiling | 27,896 synthesized (30,122 with the flow's buffers, `synth_cells`) | 34e0594, second full pass (`size`) | met |
 | Core utilization | 52% at placement | 53.0% on the stitched database | 34e0594, second full pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | -1.573 ns at slow in `func` and `bist` (96 endpoints, 49.3 ns in all); `shift` +0.26 ns; typical and fast met | 34e0594, second full pass | open |
-| Hold, all modes and corners | >= 0 | -0.248 ns at slow, -0.190 ns at typical, -0.147 ns at fast (buffer 0 data inputs); `shift` -0.081 ns; output hold met | 34e0594, second full pass | open |
-| Clock-pin slew | <= 150 ps at typical | 218 ps on 53 of 6,722 pins (transmit registers) | 34e0594, second full pass | open |
+| Setup, all modes and corners | >= 0 | -1.573 ns at slow in `func` and `bist` (96 endpoints); after the ECO of 6913c1a -0.726 ns (43 endpoints, 21.4 ns in all); `shift`, typical and fast met | 34e0594, second full pass; 6913c1a, ECO trial (build/signoff/eco4) | open |
+| Hold, all modes and corners | >= 0 | -0.248 ns at slow on the second full pass; after the ECO of 6913c1a met everywhere (+0.092 slow, +0.056 typical, +0.021 fast) | 34e0594, second full pass; 6913c1a, ECO trial | met on the ECO trial, not yet on a full run |
+| Clock-pin slew | <= 150 ps at typical | 218 ps on 53 of 6,722 pins; after the ECO of 6913c1a 246 ps on 20 pins | 34e0594; 6913c1a, ECO trial | open |
 | Port skew | within the window of the mean | 0.18 ns at slow in `func`, 0.91 of 1.2 ns in `shift` | 34e0594, second full pass | met |
 | Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | `func` and `bist` 3.07 / 0.45 ns at slow; `shift` 3.71 / 1.09 ns at slow, skew 0.73 ns at typical | 34e0594, second full pass (`make signoff-checks`) | open in `shift` |
-| Slew, capacitance, fanout | none over | 516 slew and 40 capacitance pins at slow, 1 slew pin at fast, 72 fanout misses in `shift` (scan enable tree) | 34e0594, second full pass | open |
-| Antennas | none | 0 nets | 34e0594, second full pass | met |
+| Slew, capacitance, fanout | none over | 516 slew and 40 capacitance pins at slow, 72 fanout misses in `shift`; after the ECO of 6913c1a 69 slew and 20 capacitance pins at slow, fanout met | 34e0594; 6913c1a, ECO trial | open |
+| Antennas | none | 0 nets (also after the ECO of 6913c1a) | 34e0594, second full pass; 6913c1a, ECO trial | met |
 | Routing rules | none | 0 router violations, 0 opens, 0 shorts | 34e0594, second full pass | met |
 | Virus power, typical | recorded | 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | 34e0594, second full pass | recorded |
 | Static IR drop at virus power | <= 1.6% per rail | VDD 1.55% (18.5 mV), VSS 1.10% (13.2 mV) | 34e0594, second full pass | met, 0.05 points of margin |
@@ -95,7 +105,14 @@ Closed: everything in the table marked met. Open: the rows marked open.
   capacitance scale (1.12 at slow): global routing read -0.55 ns of setup where
   sign-off reads -1.57 ns on the routed result, so the ECO carries the rest of
   the repair. In the ECO, setup repair on extracted nets can resize cells and
-  swap pins but not buffer (`RSZ-0075 makeBufferedNet failed`).
+  swap pins but not buffer (`RSZ-0075 makeBufferedNet failed`), and new nets
+  are timed by wire load until the next extraction. The ECO takes about 50
+  minutes, most of it in rerouting and antenna rounds.
+- The own clock report fails at slow: on the clean-checkout run of 254fec7,
+  3.32 ns and 0.67 ns in `func`, 3.60 ns and 0.95 ns in `shift` (limits 3.5
+  and 0.6 ns). Its SPEFs now carry the sign-off extraction and corner scale,
+  so these do not compare one to one with the second full pass's 3.07 and
+  0.45 ns in `func`.
 - The placement stage's repair builds fanout trees of `sg13g2_buf_1` up to ten
   levels deep (the vote unit's row address); these trees carry the worst setup
   paths after the ECO's first round.
