@@ -127,6 +127,24 @@ extraction. Area is the placed cell and macro area over the core.
      - 0
      - 
      - flow_9_eco
+   * - clean checkout of 254fec7, ECO round 2 kept
+     - sign-off
+     - -5.94 (sign-off)
+     - -527.8 (sign-off)
+     - +0.043 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - flow_9_eco
+   * - ECO round 1, trial (6913c1a)
+     - ECO, partial sign-off
+     - -0.73 (sign-off)
+     - -21.4 (sign-off)
+     - +0.021 (sign-off, fast)
+     - 
+     - 0 (sign-off routing rules pass)
+     - 
+     - flow_9_eco
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the
