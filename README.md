@@ -58,8 +58,11 @@ hold in every mode and corner and cut setup to -0.726 ns (43 endpoints); a
 clean-checkout `make signoff` of that commit has not run, so its GDS has not
 been through DRC, LVS or the drop analysis. A clean-checkout run of the ECO's
 previous form (254fec7) went through the whole sign-off: DRC 0, LVS 26 of 26,
-hold met, but setup -5.94 ns, since its repair had used delay cells as fanout
-buffers (fixed at 6913c1a).
+hold met, but setup -5.94 ns and one net over the antenna rule, since its repair
+had used delay cells as fanout buffers and its round choice counted open items
+alone (both fixed at 6913c1a). On that run the own clock report, reading the
+sign-off extraction for the first time, also failed in `func` (0.67 ns of skew at
+slow).
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
