@@ -170,3 +170,11 @@ power and drop were not run on it):
   capacitance (worst 380 fF); 2 slew and 3 capacitance pins at typical, 1 at fast; the shift
   fanout misses are gone;
 * antennas 0 nets; routing 0 violations, 0 opens, 0 shorts.
+
+A second run of the command on the same database, after ``make views`` streamed and filled
+its GDS (``--only drc,lvs,power,ir,gatesim,equiv,structure,crossings,rtl,macros,grid,placement
+-j 10 --out build/signoff/eco4b``), passed all twelve checks: DRC 0 markers (591 rules and
+density; extra rules not run, Pad.fR at the kit's pads not counted), LVS 26 of 26, the
+gate-level bench 24 of 24, equivalence, the RTL match, structure, crossings, macros, grid,
+placement, virus power 217.4 mW (clock 22.6 mW) and static drop VDD 1.546% (18.5 mV) and VSS
+1.103% (13.2 mV) against 1.6%. The own checks were not run on it.

@@ -55,8 +55,10 @@ Since then the ECO stage repairs the routed database (runs/flow_9_eco.rst). Its
 trial at commit 6913c1a on the same routed database, judged by the sign-off
 command's `slack`, `clocks`, `electrical`, `antenna` and `routing` checks, met
 hold in every mode and corner and cut setup to -0.726 ns (43 endpoints); a
-clean-checkout `make signoff` of that commit has not run, so its GDS has not
-been through DRC, LVS or the drop analysis. A clean-checkout run of the ECO's
+second run on its filled GDS passed DRC (0), LVS (26 of 26), the gate-level
+bench, equivalence, the RTL match, structure, crossings, power (217.4 mW) and
+static drop (VDD 1.546%). A clean-checkout `make signoff` of that commit, and
+the own checks on its layout, have not run. A clean-checkout run of the ECO's
 previous form (254fec7) went through the whole sign-off: DRC 0, LVS 26 of 26,
 hold met, but setup -5.94 ns and one net over the antenna rule, since its repair
 had used delay cells as fanout buffers and its round choice counted open items
