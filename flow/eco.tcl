@@ -6,7 +6,10 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 
 # ECO settings, kept here so that a change of them reruns this stage alone
-# One round: the second round of the trial of 254fec7 put delay cells on fanout nets (below)
+# One round: the second round of the trial of 254fec7 put delay cells on fanout nets (below), and
+# a round with the steps of this commit run again on the ECO of 6913c1a read -1.38 ns of setup at
+# slow, since repair design, timing its new nets by wire load, left an sg13g2_buf_1 on 0.29 pF
+# in a path into the corridor filter.
 set eco_rounds 1
 # Clock pins whose slew at typical exceeds this get a stronger driver (the limit is 150 ps at
 # typical). Judged at slow, 0.15 ns picked 725 pins where 53 miss at typical, and upsizing their
@@ -23,6 +26,20 @@ set eco_reroute_macro_nets 0
 set eco_antenna_margin 30
 # Tries at giving every pin an access point before routing
 set eco_access_tries 10
+# Buffer put next to a driver whose net stays over a slew or capacitance limit after repair
+set eco_driver_buffer sg13g2_buf_8
+# Launch registers of failing setup paths take their clock from up to this much earlier in their
+# own chain of balance buffers, at slow, but never earlier than the earliest sink of the tree
+set eco_launch_skew 0.40
+# Capture registers of failing setup paths get one buffer stage in front of their clock pins
+# when the paths that they launch and the hold paths into them have this much room, at slow
+# (an sg13g2_buf_8 stage with its wire took 0.22 to 0.24 ns in a trial on the ECO of 6913c1a)
+set eco_capture_stage 0.25
+set eco_capture_buffer sg13g2_buf_8
+# Rounds can be set from the environment for trials on a copy of the build
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set eco_rounds $::env(ECO_ROUNDS)
+}
 
 # Extract in a session of its own, since extraction reorders the wires of the database it works
 # on (flow/extract.tcl), and read the SPEF at each corner's capacitance
@@ -110,11 +127,12 @@ proc reaches_macro {net} {
 }
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
+# Cells that a round moved on purpose (in ::eco_moved) are left free as well.
 proc legalize_changed {masters} {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && ![dict exists $::eco_moved $name]
         && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -225,6 +243,238 @@ proc balance_test_clock {} {
   }
 }
 
+# Put a buffer in front of some loads of a net, at a place given in database units
+# Nets and buffers get different names, since SPEF cannot tell a net's node from a pin of a cell
+# with the same name.
+set eco_moved {}
+set eco_added 0
+proc add_buffer {net loads master x y kind} {
+  set block $::block
+  set name eco_${kind}_$::eco_added
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block eco_${kind}_net_$::eco_added]
+  incr ::eco_added
+  if {[$net getSigType] eq "CLOCK"} {
+    $output setSigType CLOCK
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The driving pin of a net, or {} for a net driven from a port
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# A buffer next to each driver whose net is still over a slew or capacitance limit after repair
+# design, which times the nets that it changes by wire load (EST-0027) and so leaves long wires
+# behind weak drivers: after the trial of 6913c1a, 28 clock-gate enables of the table rows, each
+# an sg13g2_o21ai_1 (the kit's only size) 430 um from the buffer that it drives, read 2.5 to
+# 3.3 ns of slew at slow. A net whose single load is a buffer gets that buffer moved next to
+# its driver instead; other nets get a new buffer there, in front of all their loads.
+proc buffer_weak_drivers {round} {
+  case_analysis unset
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  case_analysis set
+  set clock_names {}
+  foreach net [clock_nets] {
+    dict set clock_names [$net getName] 1
+  }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name] || [regexp {^u_pad_} $name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pins] getNet]
+    if {$net ne "NULL" && ![dict exists $clock_names [$net getName]]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set moved 0
+  set added 0
+  dict for {name net} $nets {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads $iterm
+      }
+    }
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+      $first setLocation [expr {int($dx)}] [expr {int($dy)}]
+      dict set ::eco_moved [$first getName] 1
+      incr moved
+    } else {
+      add_buffer $net $loads $::eco_driver_buffer $dx $dy driver_buffer
+      incr added
+    }
+  }
+  puts "eco round $round: [dict size $nets] nets over a limit, $moved buffers moved to their drivers, $added buffers added"
+}
+
+# One buffer stage in front of the clock pins of the capture registers of failing setup paths
+# The transmit registers that end the worst paths of the trial of 6913c1a were the earliest sinks
+# of the tree (2.80 ns against a mean of 2.9 ns), which also held the launch side back (above).
+# A register gets the stage only where the stage fits under the latest sink of the tree, where
+# the paths that it launches have setup slack for it, and where the hold paths into it have
+# hold slack for it.
+proc skew_capture_registers {round} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  # The path ends are read before any other timing query, which would free them
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    lappend ends [sta::sta_to_db_pin [get_property $path_end endpoint]]
+  }
+  set capture {}
+  foreach end $ends {
+    if {$end eq "NULL" || ![[[$end getInst] getMaster] isSequential]} {
+      continue
+    }
+    set clock_iterm [[$end getInst] findITerm CLK]
+    if {$clock_iterm eq "NULL"} {
+      continue
+    }
+    set name [[$end getInst] getName]
+    set clock_pin [get_pins $name/CLK]
+    set room [expr {$latest - [get_property $clock_pin arrival_max_rise]}]
+    # Paths to registers only: with every corner in one session, the forwarded tx_clk takes the
+    # fast corner's latency against slow data, and the output paths read 3 ns worse than at
+    # sign-off, which times them one corner at a time.
+    foreach path_end [find_timing_paths -path_delay max -from [get_pins $name/CLK] \
+                        -to [all_registers -data_pins] -group_path_count 1] {
+      set room [expr {min($room, [get_property $path_end slack] - $::eco_setup_margin)}]
+    }
+    foreach pin [get_pins -quiet $name/D] {
+      set room [expr {min($room, [get_property $pin slack_min] - $::hold_margin)}]
+    }
+    if {$room >= $::eco_capture_stage} {
+      dict set capture [[$clock_iterm getNet] getName] $clock_iterm 1
+    }
+  }
+  set added 0
+  dict for {name pins} $capture {
+    set net [$::block findNet $name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [dict keys $pins] {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [dict size $pins]
+    add_buffer $net [dict keys $pins] $::eco_capture_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] capture_stage
+    incr added $count
+  }
+  puts "eco round $round: $added capture registers clocked one stage later, on [dict size $capture] nets"
+}
+
+# Take the clock of each launch register of a failing setup path from earlier in its own chain
+# of balance buffers
+# The worst paths of the trial of 6913c1a ran from the page bit readout_list_reg through the
+# corridor filter to the 32 transmit registers (-0.73 ns at slow), and that register's clock came
+# 0.66 ns after the net that fed its chain of four balance buffers. The register may move up its
+# chain by no more than the setup slack of the paths into it leaves (less the margin), by at most
+# eco_launch_skew, and to no net earlier than the earliest sink of the tree, so that neither
+# insertion delay nor skew grows. Hold repair follows in the same round.
+proc skew_launch_registers {round} {
+  set earliest 1e9
+  foreach pin [all_registers -clock_pins] {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  # The path ends are read before any other timing query, which would free them
+  set starts {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    lappend starts [list [sta::sta_to_db_pin [get_property $path_end startpoint]] [get_property $path_end slack]]
+  }
+  set launch {}
+  foreach item $starts {
+    lassign $item start slack
+    if {$start eq "NULL" || ![[[$start getInst] getMaster] isSequential]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects [get_pins [[$start getInst] getName]/[[$start getMTerm] getName]]]]
+    if {![dict exists $launch $name] || $slack < [dict get $launch $name]} {
+      dict set launch $name $slack
+    }
+  }
+  set moved 0
+  dict for {name slack} $launch {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    set room 1e9
+    foreach data_pin [get_pins -quiet $name/D] {
+      set room [expr {min($room, [get_property $data_pin slack_max])}]
+    }
+    set wanted [expr {min(-$slack + $::eco_setup_margin, $room - $::eco_setup_margin, $::eco_launch_skew)}]
+    if {$wanted <= 0} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set net [$iterm getNet]
+    set best {}
+    set best_gain 0
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq {} || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set net_driver [net_driver $net]
+      if {$net_driver eq {}} {
+        break
+      }
+      set net_arrival [get_property [get_pins [[$net_driver getInst] getName]/[[$net_driver getMTerm] getName]] arrival_max_rise]
+      set gain [expr {$arrival - $net_arrival}]
+      if {$gain > $wanted || $net_arrival < $earliest} {
+        break
+      }
+      if {[llength [$net getITerms]] - 1 < $::max_fanout} {
+        set best $net
+        set best_gain $gain
+      }
+    }
+    if {$best ne {}} {
+      puts [format "eco: %s launches %.3f ns earlier, from %s (worst setup %.3f ns, %.3f ns into it)" \
+        $name $best_gain [$best getName] $slack $room]
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "eco round $round: $moved launch registers clocked earlier"
+}
+
 # One round of change
 # Returns the router's marker count, or -1 where the router stopped.
 proc eco_round {round} {
@@ -242,6 +492,7 @@ proc eco_round {round} {
   remove_fillers
   global_route -start_incremental
 
+  set ::eco_moved {}
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -256,6 +507,10 @@ proc eco_round {round} {
   balance_test_clock
 
   # A stronger driver for every clock net whose sinks see a slew over the clock-pin limit
+  # Where the driver is already sg13g2_buf_16 the slew comes from the wire to a few sinks about
+  # 400 um away (g_row[47]: 246 ps at the far register, 67 ps at the near ones). A trial of a
+  # repeater half way to such sinks, on the ECO of 6913c1a, made them 0.25 ns later (3.73 ns at
+  # slow, over the 3.5 ns insertion limit), so those pins are left open.
   # The transmit leaves (sg13g2_buf_4, seven registers each) gave 218 ps at typical on the third
   # pass, against 150 ps.
   set upsized 0
@@ -295,6 +550,9 @@ proc eco_round {round} {
   case_analysis unset
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   case_analysis set
+  buffer_weak_drivers $round
+  skew_capture_registers $round
+  skew_launch_registers $round
   repair_timing -setup -setup_margin $::eco_setup_margin
   unset_dont_use sg13g2_dlygate*
   repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0
@@ -350,7 +608,12 @@ proc eco_round {round} {
 }
 
 # The routed database, with a scene for each mode at slow, typical and fast
-# The transmit outputs stay out of hold repair, as after the tree.
+# The transmit outputs stay out of hold repair, as after the tree, and out of setup repair too:
+# with every corner in one session, the forwarded tx_clk takes the fast corner's latency against
+# the slow corner's data, so that the output paths read -0.46 ns here on the trial of 6913c1a
+# where the sign-off command, timing one corner at a time, read +2.69 ns. The setup repair of a
+# later trial stopped on tx_data[1] at -0.55 ns. Those paths run through the pads' hold delays,
+# which are dont_touch, so the change could not mend them in any case; sign-off judges them.
 read_db $build/route.odb
 foreach corner [dict keys $corner_cap_scale] {
   foreach lib [set ::${corner}_libs] {
@@ -360,7 +623,7 @@ foreach corner [dict keys $corner_cap_scale] {
 foreach mode $modes {
   set sdc $build/scratch_$mode.sdc
   set file [open $sdc w]
-  puts $file "source $constraints_dir/$mode.sdc\nset_false_path -hold -to \[get_ports {$transmit_data_ports}\]"
+  puts $file "source $constraints_dir/$mode.sdc\nset_false_path -to \[get_ports {$transmit_data_ports}\]"
   close $file
   read_sdc -mode $mode $sdc
 }
