@@ -178,3 +178,47 @@ density; extra rules not run, Pad.fR at the kit's pads not counted), LVS 26 of 2
 gate-level bench 24 of 24, equivalence, the RTL match, structure, crossings, macros, grid,
 placement, virus power 217.4 mW (clock 22.6 mW) and static drop VDD 1.546% (18.5 mV) and VSS
 1.103% (13.2 mV) against 1.6%. The own checks were not run on it.
+
+Trial of new steps as a second round (on the ECO of ``6913c1a``)
+----------------------------------------------------------------
+
+The sign-off figures above left three kinds of miss that repair design does not reach, since it
+times the nets it changes by wire load (``EST-0027``) and the extracted nets it leaves alone keep
+their SPEF:
+
+* 28 clock-gate enables of the table rows, each an ``sg13g2_o21ai_1`` (the kit's only size)
+  about 430 um from the ``wire*`` buffer that it drives, at 2.5 to 3.3 ns of slew at slow; the
+  other slew and capacitance pins are flip-flops and macro outputs on long nets and macro inputs
+  behind weak gates;
+* the 32 transmit registers at the end of the worst paths, from ``u_core.readout_list_reg``,
+  whose clock came 0.66 ns after the net that fed its chain of four balance buffers, while the
+  transmit registers themselves were the earliest sinks of the tree (2.80 ns against a mean of
+  2.9 ns at slow in the ECO's timing);
+* eleven clock leaf nets whose far sinks, about 400 um from an ``sg13g2_buf_16`` driver with
+  55 to 75 ps of output slew, read up to 246 ps at typical.
+
+New steps were written for each: a buffer next to each driver that stays over a limit after
+repair design (or the lone load buffer moved there), useful skew at the launch register (its clock
+taken from higher in its own balance chain, no earlier than the earliest sink) and at capture
+registers with room (one buffer stage), and a repeater half way along each long clock branch.
+They ran as one round on a copy whose routed database was the ECO of ``6913c1a`` (4 threads,
+detailed routing on 8, 57 minutes): 8 clock drivers upsized, 12 repeaters, 61 nets over a
+limit (31 buffers moved, 30 added), 29 capture registers on 11 nets, 3 launch registers
+(``readout_list_reg`` 0.225 ns earlier), 41 cells resized and 38 pin swaps for setup, 26 hold
+buffers, 653 nets rerouted with 45,164 cells locked; the router ended with 0 markers after
+antenna rounds of 73, 7, 4 and 1 nets. On the extraction read back:
+
+* open items 138 (from 359);
+* setup -1.38 ns at slow, from ``u_core.u_buffer.g_ram[0].read_data_q[25]_reg`` into the
+  corridor filter's ``step_1_q[2]``, through an ``sg13g2_buf_1`` left by this round's repair
+  design on 0.29 pF (1.51 ns);
+* hold met; the ECO's clock figures at slow: latest sink 3.731 ns (from 3.477,
+  ``g_row[47].word_a_q[19]``, behind its new repeater), skew 0.939 ns.
+
+The stage dropped the round by its rule (worse setup). What it showed: a second pass of repair
+design on an extracted database makes new long nets that it cannot see; the branch repeaters add
+0.25 ns to the sinks that were already the latest; and, with every corner loaded, the setup
+repair stopped on ``tx_data[1]`` at -0.55 ns, a path that sign-off reads at +2.69 ns (the
+forwarded ``tx_clk`` took the fast corner's latency against the slow data). Commit ``992591c``
+keeps one round, drops the repeaters, and keeps the transmit outputs out of the ECO's setup
+repair as well as its hold repair.

@@ -145,6 +145,24 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 
      - flow_9_eco
+   * - clean checkout of b85404a, third full pass
+     - sign-off
+     - -0.726 (sign-off)
+     - -21.4 (sign-off)
+     - +0.021 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - signoff_3_clean_checkout
+   * - ECO steps as a second round on the ECO of 6913c1a, trial (round dropped)
+     - ECO
+     - -1.38 (ECO, extracted as sign-off)
+     - -34.3
+     - +0.03 (ECO)
+     - 
+     - 0
+     - 
+     - flow_9_eco
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -3,16 +3,16 @@ htt,bench_latency_cycles,4104
 htt,bench_power_from_ns,730185
 htt,bench_power_to_ns,934905
 htt,bench_words_per_kcycle,500
-htt,cell_area_um2,904081
+htt,cell_area_um2,918250
 htt,core_area_um2,6.20146e+06
 htt,die_area_um2,1.07999e+07
-htt,excepted_endpoints,31596
+htt,excepted_endpoints,32046
 htt,exceptions,17
-htt,hold_slack_ns,-0.247496
+htt,hold_slack_ns,0.020676
 htt,max_delays_ns,10
 htt,period_ns,10
-htt,power_mw,217.085
-htt,setup_slack_ns,-1.57284
+htt,power_mw,217.363
+htt,setup_slack_ns,-0.725907
 htt,synth_cells,30122
-htt,timed_endpoints,74259
-htt,wire_length_um,4.64451e+06
+htt,timed_endpoints,74484
+htt,wire_length_um,4.69797e+06
