@@ -20,6 +20,9 @@ set eco_clock_upsize {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set eco_slew_margin 10
 set eco_cap_margin 15
 set eco_setup_margin 0.05
+# Hold margin of the change's repair: with the flow's 0.05 ns, the stage of 992591c left one macro
+# input at -0.003 ns at fast once its nets were rerouted and extracted
+set eco_hold_margin 0.08
 # Route again every net at a macro or pad pin, not only the nets that the change touched
 set eco_reroute_macro_nets 0
 # Antenna ratio margin, in percent, of the diodes put in ahead of detailed routing
@@ -250,6 +253,11 @@ set eco_moved {}
 set eco_added 0
 proc add_buffer {net loads master x y kind} {
   set block $::block
+  # Names already in the database, from an earlier change, are passed over
+  while {[$block findInst eco_${kind}_$::eco_added] ne "NULL"
+         || [$block findNet eco_${kind}_net_$::eco_added] ne "NULL"} {
+    incr ::eco_added
+  }
   set name eco_${kind}_$::eco_added
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block eco_${kind}_net_$::eco_added]
@@ -299,8 +307,17 @@ proc buffer_weak_drivers {round} {
     if {![regexp {^(\S+)\s.*VIOLATED} $line -> name] || [regexp {^u_pad_} $name]} {
       continue
     }
+    # Brackets in a cell's name are escaped, or get_pins reads them as a pattern's character
+    # class: the stage of 992591c found no pin of a bus register this way and left such nets over
+    # their limits. A macro's bus pin keeps its brackets as an index.
     set pins [get_pins -quiet $name]
     if {[llength $pins] != 1} {
+      set cut [string last / $name]
+      set cell [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
+      set pins [get_pins -quiet $cell[string range $name $cut end]]
+    }
+    if {[llength $pins] != 1} {
+      puts "eco: no single pin $name over a limit"
       continue
     }
     set net [[sta::sta_to_db_pin $pins] getNet]
@@ -555,7 +572,7 @@ proc eco_round {round} {
   skew_launch_registers $round
   repair_timing -setup -setup_margin $::eco_setup_margin
   unset_dont_use sg13g2_dlygate*
-  repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0
+  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
   set_dont_use $::eco_dont_use
 
   set locked [legalize_changed $masters]
