@@ -222,3 +222,56 @@ repair stopped on ``tx_data[1]`` at -0.55 ns, a path that sign-off reads at +2.6
 forwarded ``tx_clk`` took the fast corner's latency against the slow data). Commit ``992591c``
 keeps one round, drops the repeaters, and keeps the transmit outputs out of the ECO's setup
 repair as well as its hold repair.
+
+Driver buffers and useful skew in one round (``992591c``)
+---------------------------------------------------------
+
+The stage of ``992591c`` ran in the working build on the same routed database as the trial of
+``6913c1a``, in 71 minutes (beside the third full pass). It moved the SPI clock mux's input and
+upsized the same 42 clock drivers, inserted the same 328 repair-design buffers, then put a
+buffer next to the driver of 85 nets still over a limit (45 lone load buffers moved there, 40
+added), one buffer stage in front of 62 capture registers on 38 nets, and took 5 launch
+registers' clocks from higher in their balance chains (0.11 to 0.23 ns, ``readout_list_reg``
+0.226 ns); setup repair resized 56 cells and swapped pins on 51, hold repair added 67 buffers;
+1,159 nets were rerouted with 43,518 cells locked; the router ended with 0 markers after antenna
+rounds of 96, 17, 2, 1 and 1 nets. The ECO read setup -0.69 ns at slow (-16.9 ns in all), hold
++0.05, +0.02 and 0.000 ns, 310 open items, and its clock figures at slow in ``func`` 3.458 ns
+latest and 2.809 ns earliest (0.649 ns).
+
+Sign-off (``signoff run signoff/htt.toml -j 8 --record --out build/signoff/full5``, every check,
+after ``make views`` streamed the filled GDS): ``SIGNOFF OPEN htt (not signed off): 26 passed;
+open: slack, clocks, electrical``. Against the third full pass (``b85404a``):
+
+==========================  ===========================  ===========================================
+item                        ``b85404a`` (third pass)     ``992591c``
+==========================  ===========================  ===========================================
+setup, slow, func and bist  -0.726 ns, 43 endpoints,     -0.693 ns, 36 endpoints, 16.9 ns in all
+                            21.4 ns in all               (``u_core.u_corridor.bin_3_q[31]`` to
+                                                         ``second_half_q[14]``)
+hold                        met (+0.021 ns at fast)      -0.003 ns at fast on one macro input
+                                                         (``g_ram[2]`` ``A_BIST_ADDR[4]``), met
+                                                         elsewhere
+slew / capacitance, slow    69 / 20 pins                 5 / 7 pins (the row clock-gate enable of
+                                                         ``g_row[28]``; flip-flops whose cell
+                                                         names hold a bus index, and macro outputs)
+slew / capacitance, typ     2 / 3 pins                   0 / 3 pins
+clock-pin slew, typical     246 ps on 20 pins            252 ps on 28 pins
+port skew, slow, func       0.23 ns                      0.18 ns (transmit registers later)
+output setup / hold         +2.69 / +0.127 ns            +2.71 / +0.122 ns
+DRC, LVS, antenna, routing  0, 26 of 26, 0, pass         0, 26 of 26, 0, pass
+power, drop (VDD)           217.4 mW, 1.546%             217.7 mW, 1.553%
+==========================  ===========================  ===========================================
+
+The driver buffers missed every pin whose cell name holds a bus index, since ``get_pins`` read
+the brackets as a pattern; the 0.05 ns hold margin of the change's repair did not survive the
+reroute on one macro input. Commit ``f9959ed`` mends both (escaped names, a hold margin of
+0.08 ns in the ECO). The setup miss is now spread over the corridor filter's stage-3 registers,
+not one launch register: the paths run about 6 ns through the 32-entry match and the ``keep``
+decision and then 1.3 ns through five ``sg13g2_buf_16`` to the transmit unit, which useful skew
+within the tree's own spread cannot cover.
+
+The own checks on that database (``SIGNOFF_RUN=build/signoff/full5 make signoff-checks``): scan
+shift, TopMetal2 spacing, IR maps (VDD 18.64 mV, 1.55%), the four-state reset run and
+utilization pass; the clock report fails at slow, ``func`` and ``bist`` 3.294 / 0.618 ns (from
+3.312 / 0.648 ns on the third pass) and ``shift`` 3.605 / 0.930 ns, and in ``shift`` at typical
+(0.609 ns of skew).

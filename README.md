@@ -12,7 +12,7 @@ and an SPI register port.
 
 ![Routed chip](runs/layout_routed.png)
 
-The picture shows the routed chip of the second full pass (commit 34e0594): two rows of four banks
+The picture shows the routed chip of the third full pass (commit b85404a): two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -38,63 +38,63 @@ measures 53.0% on the placed and stitched database before the clock tree):
 
 ## Status
 
-The design is **not signed off**. The second full pass ran `make signoff` from a
-clean checkout of commit 34e0594 (flow of fab80b2) to a filled GDS with seal ring
-and hand-off views, the full sign-off command in `func`, `shift` and `bist` at
-slow, typical and fast, and the project's own checks, in 98 minutes; every
-check reached a verdict ([runs/signoff_2_clean_checkout.rst](runs/signoff_2_clean_checkout.rst)).
-The kit's DRC deck, LVS, routing, antennas, equivalence, the RTL match,
-structure, crossings, the gate-level bench, power and static drop pass. Open:
-setup and hold, clock-pin slew, electrical limits, and the own clock report in
-`shift`; each stands in `signoff/pending` with its figure. The kit's extra DRC
-rules were left out, as at a release of this size (see Known weaknesses). The
-first full pass (796f761, [runs/signoff_1_first_full_pass.rst](runs/signoff_1_first_full_pass.rst))
-had no DRC verdict, since those extra rules had not finished.
+The design is **not signed off**. The third full pass ran `make signoff` from a
+clean checkout of commit b85404a to a filled GDS with seal ring and hand-off
+views, the full sign-off command in `func`, `shift` and `bist` at slow, typical
+and fast, and the project's own checks, in 137 minutes
+([runs/signoff_3_clean_checkout.rst](runs/signoff_3_clean_checkout.rst)). Its
+verdict is `SIGNOFF OPEN htt (not signed off): 25 passed; open: slack, clocks,
+electrical`: every check reached a verdict, and the three open checks fail only
+on items that stand in `signoff/pending` with their figures. The kit's DRC deck
+(0 markers), LVS (26 of 26), routing, antennas, equivalence, the RTL match,
+structure, crossings, the gate-level bench, power and static drop pass, and hold
+is met in every mode and corner. Open: setup at slow (-0.726 ns, the corridor
+filter's keep decision to the transmit unit), clock-pin slew (246 ps on 20
+pins), slew and capacitance (69 and 20 pins at slow), and the own clock report
+(0.648 ns of skew at slow in `func`, 3.62 ns of insertion in `shift`). The
+kit's extra DRC rules were left out, as at a release of this size (see Known
+weaknesses).
 
-Since then the ECO stage repairs the routed database (runs/flow_9_eco.rst). Its
-trial at commit 6913c1a on the same routed database, judged by the sign-off
-command's `slack`, `clocks`, `electrical`, `antenna` and `routing` checks, met
-hold in every mode and corner and cut setup to -0.726 ns (43 endpoints); a
-second run on its filled GDS passed DRC (0), LVS (26 of 26), the gate-level
-bench, equivalence, the RTL match, structure, crossings, power (217.4 mW) and
-static drop (VDD 1.546%). A clean-checkout `make signoff` of that commit, and
-the own checks on its layout, have not run. A clean-checkout run of the ECO's
-previous form (254fec7) went through the whole sign-off: DRC 0, LVS 26 of 26,
-hold met, but setup -5.94 ns and one net over the antenna rule, since its repair
-had used delay cells as fanout buffers and its round choice counted open items
-alone (both fixed at 6913c1a). On that run the own clock report, reading the
-sign-off extraction for the first time, also failed in `func` (0.67 ns of skew at
-slow).
+Since then the ECO stage buffers the drivers of long nets and uses the tree's
+spread for useful skew (runs/flow_9_eco.rst). At commit 992591c, rerun from the
+same routed database in the working build and judged by the whole sign-off
+command (`build/signoff/full5`): setup -0.693 ns (36 endpoints), slew and
+capacitance 5 and 7 pins at slow, clock-pin slew 252 ps on 28 pins, a new hold
+miss of -0.003 ns at fast on one macro input, and the own clock report at
+0.618 ns of skew in `func`; everything else passes as on the third pass. Commit
+f9959ed mends the two faults that this run showed in the stage (bus-register
+pins skipped, hold margin); its rerun is recorded in runs/flow_9_eco.rst when it
+has run.
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bench on RTL, 12 runs | every run passes | 16 of 16 items | 34e0594, second full pass | met |
-| Full-rate voting | >= 500 words per 1,000 cycles | 500 | 34e0594, second full pass (`bench_words_per_kcycle`) | met |
-| Fixed latency | 4,096 to 4,106 cycles | 4,104 for every word | 34e0594, second full pass (`bench_latency_cycles`) | met |
-| RTL coverage | 90% of lines and branches | passed | 34e0594, second full pass | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | 34e0594, second full pass | met |
-| Gate-level bench | synthesized and final netlists | 24 of 24 items | 34e0594, second full pass | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | 34e0594, second full pass | met |
-| Cells (K = 8) | 62,000 ceiling | 27,896 synthesized (30,122 with the flow's buffers, `synth_cells`) | 34e0594, second full pass (`size`) | met |
-| Core utilization | 52% at placement | 53.0% on the stitched database | 34e0594, second full pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | -1.573 ns at slow in `func` and `bist` (96 endpoints); after the ECO of 6913c1a -0.726 ns (43 endpoints, 21.4 ns in all); `shift`, typical and fast met | 34e0594, second full pass; 6913c1a, ECO trial (build/signoff/eco4) | open |
-| Hold, all modes and corners | >= 0 | -0.248 ns at slow on the second full pass; after the ECO of 6913c1a met everywhere (+0.092 slow, +0.056 typical, +0.021 fast) | 34e0594, second full pass; 6913c1a, ECO trial | met on the ECO trial, not yet on a full run |
-| Clock-pin slew | <= 150 ps at typical | 218 ps on 53 of 6,722 pins; after the ECO of 6913c1a 246 ps on 20 pins | 34e0594; 6913c1a, ECO trial | open |
-| Port skew | within the window of the mean | 0.18 ns at slow in `func`, 0.91 of 1.2 ns in `shift` | 34e0594, second full pass | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | `func` and `bist` 3.07 / 0.45 ns at slow; `shift` 3.71 / 1.09 ns at slow, skew 0.73 ns at typical | 34e0594, second full pass (`make signoff-checks`) | open in `shift` |
-| Slew, capacitance, fanout | none over | 516 slew and 40 capacitance pins at slow, 72 fanout misses in `shift`; after the ECO of 6913c1a 69 slew and 20 capacitance pins at slow, fanout met | 34e0594; 6913c1a, ECO trial | open |
-| Antennas | none | 0 nets (also after the ECO of 6913c1a) | 34e0594, second full pass; 6913c1a, ECO trial | met |
-| Routing rules | none | 0 router violations, 0 opens, 0 shorts | 34e0594, second full pass | met |
-| Virus power, typical | recorded | 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | 34e0594, second full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.55% (18.5 mV), VSS 1.10% (13.2 mV) | 34e0594, second full pass | met, 0.05 points of margin |
-| Density | deck's limits | no window under or over its limit | 34e0594, second full pass | met |
-| DRC | none | 0 markers from 591 rules and the density rules; the extra rules not run by the command (by hand: 0 beyond the kit pads' Pad.fR) | 34e0594, second full pass | met, extra rules outside the command |
-| LVS | match | 26 of 26 items | 34e0594, second full pass | met |
-| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | 34e0594, second full pass (`make signoff-checks`) | met |
-| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,680 and 1,681 flops shift both patterns; 8,856 reset cycles, none unknown | 34e0594, second full pass (`make signoff-checks`) | met |
-| Die area (goal) | fixed outline | 10,799,915 um2 | 34e0594, second full pass (`goals`) | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items | b85404a, third full pass | met |
+| Full-rate voting | >= 500 words per 1,000 cycles | 500 | b85404a, third full pass (`bench_words_per_kcycle`) | met |
+| Fixed latency | 4,096 to 4,106 cycles | 4,104 for every word | b85404a, third full pass (`bench_latency_cycles`) | met |
+| RTL coverage | 90% of lines and branches | passed | b85404a, third full pass | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | b85404a, third full pass | met |
+| Gate-level bench | synthesized and final netlists | 24 of 24 items | b85404a, third full pass | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | b85404a, third full pass | met |
+| Cells (K = 8) | 62,000 ceiling | 27,896 synthesized (30,122 with the flow's buffers, `synth_cells`) | b85404a, third full pass (`size`) | met |
+| Core utilization | 52% at placement | 53.0% on the stitched database | b85404a, third full pass (`make signoff-checks`) | met |
+| Setup, all modes and corners | >= 0 | -0.726 ns at slow in `func` and `bist` (43 endpoints, 21.4 ns in all); `shift`, typical and fast met. 992591c: -0.693 ns (36 endpoints, 16.9 ns) | b85404a, third full pass; 992591c, working build (build/signoff/full5) | open |
+| Hold, all modes and corners | >= 0 | met: +0.092 slow, +0.056 typical, +0.021 ns fast. 992591c: -0.003 ns at fast on one macro input | b85404a, third full pass; 992591c, working build | met on the third pass; open at 992591c |
+| Clock-pin slew | <= 150 ps at typical | 246 ps on 20 of 6,722 pins. 992591c: 252 ps on 28 pins | b85404a, third full pass; 992591c, working build | open |
+| Port skew | within the window of the mean | 0.23 ns at slow in `func`, 0.71 of 1.2 ns in `shift` | b85404a, third full pass | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.312 / 0.648 ns, `shift` 3.620 / 0.957 ns; typical `shift` skew 0.628 ns. 992591c: `func` 3.294 / 0.618 ns, `shift` 3.605 / 0.930 ns | b85404a, third full pass (`make signoff-checks`); 992591c, working build | open |
+| Slew, capacitance, fanout | none over | at slow 69 slew and 20 capacitance pins; 2 and 3 at typical, 1 capacitance pin at fast; fanout met. 992591c: 5 and 7 at slow, 0 and 3 at typical, 1 at fast | b85404a, third full pass; 992591c, working build | open |
+| Antennas | none | 0 nets | b85404a, third full pass | met |
+| Routing rules | none | 0 router violations, 0 opens, 0 shorts | b85404a, third full pass | met |
+| Virus power, typical | recorded | 217.4 mW; on the second full pass 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | b85404a, third full pass; 34e0594, second full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.546% (18.5 mV), VSS 1.103% (13.2 mV) | b85404a, third full pass | met, 0.05 points of margin |
+| Density | deck's limits | no window under or over its limit | b85404a, third full pass | met |
+| DRC | none | 0 markers from 591 rules and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | b85404a, third full pass | met, extra rules outside the command |
+| LVS | match | 26 of 26 items | b85404a, third full pass | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | b85404a, third full pass (`make signoff-checks`) | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,680 and 1,681 flops shift both patterns; 8,856 reset cycles, none unknown | b85404a, third full pass (`make signoff-checks`) | met |
+| Die area (goal) | fixed outline | 10,799,915 um2 | b85404a, third full pass (`goals`) | met |
 
 ## Known weaknesses
 
@@ -106,21 +106,38 @@ Closed: everything in the table marked met. Open: the rows marked open.
   nothing but the 906 Pad.fR markers at the kit's pads
   (runs/signoff_2_clean_checkout.rst); that hand run is not the sign-off
   command's verdict.
+- The setup miss at slow is the corridor filter's stage 3: about 6 ns through
+  the 32-entry track match and the `keep` decision (combinational outputs of
+  the filter), then 1.3 ns through five `sg13g2_buf_16` across the core to the
+  transmit unit. The ECO's useful skew stays within the tree's own spread, so it
+  cannot cover this; the report asks for a register stage between the filter's
+  keep decision and the transmit unit (one more cycle of latency, 4,105 within
+  the 4,096 to 4,106 target), an RTL change not made.
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): global routing read -0.55 ns of setup where
   sign-off reads -1.57 ns on the routed result, so the ECO carries the rest of
   the repair. In the ECO, setup repair on extracted nets can resize cells and
   swap pins but not buffer (`RSZ-0075 makeBufferedNet failed`), and new nets
-  are timed by wire load until the next extraction. The ECO takes about 50
-  minutes, most of it in rerouting and antenna rounds.
-- The own clock report fails at slow: on the clean-checkout run of 254fec7,
-  3.32 ns and 0.67 ns in `func`, 3.60 ns and 0.95 ns in `shift` (limits 3.5
-  and 0.6 ns). Its SPEFs now carry the sign-off extraction and corner scale,
-  so these do not compare one to one with the second full pass's 3.07 and
-  0.45 ns in `func`.
+  are timed by wire load until the next extraction, so repair design cannot
+  see long wires: the ECO's own driver buffers cover those it leaves. A second
+  round on an extracted database made new long nets that it could not see
+  (-1.38 ns in a trial). With every corner in one session the forwarded
+  `tx_clk` reads 3 ns worse than at sign-off, so the ECO leaves the transmit
+  outputs to sign-off. The ECO takes 50 to 70 minutes, most of it in rerouting
+  and antenna rounds.
+- Clock-pin slew over 150 ps at typical stands on the far registers of table-row
+  leaf nets: a row's 7 or 8 registers spread over about 400 by 500 um, behind
+  an `sg13g2_buf_16` that meets the limit at its output. A repeater half way to
+  them made those sinks 0.25 ns later (3.73 ns at slow, over the 3.5 ns
+  insertion limit) and was dropped; clustering each row's registers near its
+  clock gate is a placement change not made.
+- The own clock report fails at slow: on the third full pass 3.312 ns and
+  0.648 ns in `func`, 3.620 ns and 0.957 ns in `shift` (limits 3.5 and 0.6
+  ns); in `shift` the SPI registers behind the test clock mux are the latest
+  sinks. Its SPEFs carry the sign-off extraction and corner scale.
 - The placement stage's repair builds fanout trees of `sg13g2_buf_1` up to ten
-  levels deep (the vote unit's row address); these trees carry the worst setup
-  paths after the ECO's first round.
+  levels deep (the vote unit's row address); these trees carried the worst setup
+  paths of earlier ECO trials.
 - The spine between the bank rows is the most crowded band, and bank 3's vote
   address registers sit 1,000 um from bank 3; keeping each bank's registers
   beside it is a placement change not made.
@@ -159,10 +176,10 @@ for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
 `make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
 
-On the second full pass (commit 34e0594) `make signoff` took 98 minutes from a
-clean checkout on 15 cores with other runs beside it: 58 to the hand-off views
-(detailed routing 28 of them), then the sign-off command and the own checks 40,
-of which the DRC deck took 32.
+On the third full pass (commit b85404a) `make signoff` took 137 minutes from a
+clean checkout on 15 cores with other runs beside it: 97 to the hand-off views
+(detailed routing 24 and the ECO 48 of them), then the sign-off command 35 (its
+DRC deck the longest check) and the own checks 6.
 
 The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang,
