@@ -103,6 +103,16 @@ for ``sg13g2_IOPadOut30mA`` and 2.1 pF for ``sg13g2_IOPadOut16mA`` at slow),
 but inside their delay tables. The outside pins of these pads are listed as
 board loads in the sign-off configuration (the design review, DR13).
 
+The flow's ECO stage leaves the transmit outputs out of its own setup and hold
+repair, by a false path in the stage's scratch constraints that the sign-off
+SDC does not hold. The stage loads the three corners in one session, and there
+the forwarded ``tx_clk`` takes the fast corner's latency against the slow
+corner's data: its output paths read -0.46 ns on the ECO of 6913c1a where the
+sign-off command, timing one corner at a time, read +2.69 ns. These paths run
+through the pads' hold delays, which the flow keeps untouched, so the stage
+could not change them; sign-off judges them (+2.69 ns of setup and +0.127 ns
+of hold at fast on the third full pass).
+
 OpenSTA's ``check_setup`` lists the ``tx_clk`` port as an unconstrained
 endpoint, because the port carries a generated clock and no output delay.
 No output delay is set on it, since that would time the clock as data.
