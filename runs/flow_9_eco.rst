@@ -275,3 +275,46 @@ shift, TopMetal2 spacing, IR maps (VDD 18.64 mV, 1.55%), the four-state reset ru
 utilization pass; the clock report fails at slow, ``func`` and ``bist`` 3.294 / 0.618 ns (from
 3.312 / 0.648 ns on the third pass) and ``shift`` 3.605 / 0.930 ns, and in ``shift`` at typical
 (0.609 ns of skew).
+
+Bus-register pins and a wider hold margin (``f9959ed``)
+-------------------------------------------------------
+
+The stage of ``f9959ed`` ran from the same routed database in a clone of that commit
+(``/var/cache/htt-b``, the routed stages copied with their content hashes from the working
+build), in 68 minutes. Its driver-buffer step found the same 85 nets as ``992591c`` and named
+every pin it read (no pin of a bus register was over a limit in the change's own timing before
+rerouting; ``request_data[12]`` and ``bist_addr_q[0]`` go over only once rerouted and
+extracted). With the hold margin of 0.08 ns, hold repair added 176 buffers (67 before), 1,374
+nets were rerouted, and antenna rounds of 106, 18, 2, 1 and 1 nets ended at 0. The ECO read
+setup -0.75 ns at slow (-20.0 ns in all), hold +0.04, +0.03 and +0.01 ns, 311 open items.
+
+Sign-off of that database (``signoff run signoff/htt.toml -j 8 --record --out build/signoff/full``
+in the clone, every check, after ``make views`` streamed the filled GDS): ``SIGNOFF OPEN htt (not
+signed off): 25 passed; open: slack, clocks, electrical``.
+
+==========================  ===========================  ===========================================
+item                        ``992591c``                  ``f9959ed``
+==========================  ===========================  ===========================================
+setup, slow, func and bist  -0.693 ns, 36 endpoints,     -0.754 ns, 40 endpoints, 20.0 ns in all
+                            16.9 ns in all               (``bin_3_q[31]`` to ``second_half_q[14]``)
+hold                        -0.003 ns at fast on one     met: +0.036 ns slow, +0.025 ns typical,
+                            macro input                  +0.010 ns fast (buffer 2's BIST address)
+slew / capacitance, slow    5 / 7 pins                   6 / 4 pins (``g_row[28]``'s gate enable,
+                                                         2.86 ns; ``request_data[12]`` 376 fF)
+slew / capacitance, typ     0 / 3 pins                   0 / 2 pins; 1 capacitance pin at fast
+clock-pin slew, typical     252 ps on 28 pins            228 ps on 19 pins
+port skew, slow, func       0.18 ns                      0.17 ns
+DRC, LVS, antenna, routing  0, 26 of 26, 0, pass         0, 26 of 26 (694,230 instances, 44,564 nets),
+                                                         0, pass
+power, drop (VDD / VSS)     217.7 mW, 1.553%             217.8 mW, 1.549% / 1.097%
+own clock report, slow      func 3.294 / 0.618 ns,       func 3.297 / 0.608 ns, shift 3.637 /
+(insertion / skew)          shift 3.605 / 0.930 ns       0.948 ns; typical shift skew 0.623 ns
+==========================  ===========================  ===========================================
+
+The other own checks pass (scan shift through the four chains, TopMetal2 spacing, IR maps,
+four-state reset, utilization 53.0%). Against ``992591c`` the wider hold margin met hold
+everywhere, at the cost of 0.06 ns of setup from the 109 more hold buffers and their reroute.
+The slew and capacitance pins left are nets that go over their limits only once rerouted and
+extracted; a last round of driver buffers and hold repair alone on the extracted database, with
+no repair design and no setup repair, is the next step for them. The run's ``--record`` wrote
+``runs/signoff.csv``, committed with this record.

@@ -163,6 +163,24 @@ extraction. Area is the placed cell and macro area over the core.
      - 0
      - 
      - flow_9_eco
+   * - ECO of 992591c, working build, whole sign-off
+     - sign-off
+     - -0.693 (sign-off)
+     - -16.9 (sign-off)
+     - -0.003 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - flow_9_eco
+   * - ECO of f9959ed, clone build, whole sign-off
+     - sign-off
+     - -0.754 (sign-off)
+     - -20.0 (sign-off)
+     - +0.010 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - flow_9_eco
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -90,5 +90,6 @@ reset_xcheck    PASS    8,856 cycles, none with an unknown output
 utilization     PASS    53.0%
 ==============  ======  ==================================================================
 
-The run's ``--record`` wrote ``runs/signoff.csv``, committed with this record. The layout
+The run's ``--record`` wrote ``runs/signoff.csv``, committed with this record; the file now
+holds the figures of the later run of ``f9959ed`` (``flow_9_eco.rst``). The layout
 picture ``runs/layout_routed.png`` is this run's ``build/flow/final.png``.

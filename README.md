@@ -56,15 +56,17 @@ kit's extra DRC rules were left out, as at a release of this size (see Known
 weaknesses).
 
 Since then the ECO stage buffers the drivers of long nets and uses the tree's
-spread for useful skew (runs/flow_9_eco.rst). At commit 992591c, rerun from the
-same routed database in the working build and judged by the whole sign-off
-command (`build/signoff/full5`): setup -0.693 ns (36 endpoints), slew and
-capacitance 5 and 7 pins at slow, clock-pin slew 252 ps on 28 pins, a new hold
-miss of -0.003 ns at fast on one macro input, and the own clock report at
-0.618 ns of skew in `func`; everything else passes as on the third pass. Commit
-f9959ed mends the two faults that this run showed in the stage (bus-register
-pins skipped, hold margin); its rerun is recorded in runs/flow_9_eco.rst when it
-has run.
+spread for useful skew (runs/flow_9_eco.rst). Its current form (commit f9959ed),
+rerun from the same routed database in a clone of that commit and judged by the
+whole sign-off command, gives `SIGNOFF OPEN` with the same three open checks:
+setup -0.754 ns at slow (40 endpoints), hold met in every mode and corner
+(+0.010 ns at fast), clock-pin slew 228 ps on 19 pins, slew and capacitance 6
+and 4 pins at slow, and the own clock report at 3.297 / 0.608 ns in `func` and
+3.637 / 0.948 ns in `shift` at slow; DRC, LVS, antennas, routing, power
+(217.8 mW) and drop (VDD 1.549%) pass. The commit between (992591c) read -0.693
+ns of setup but left one hold miss of 3 ps at fast. A clean-checkout
+`make signoff` of f9959ed has not run; its routed stages are those of the third
+full pass, which rebuilt them exactly.
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
@@ -79,12 +81,12 @@ Closed: everything in the table marked met. Open: the rows marked open.
 | Equivalence, RTL match, structure, crossings | pass | pass | b85404a, third full pass | met |
 | Cells (K = 8) | 62,000 ceiling | 27,896 synthesized (30,122 with the flow's buffers, `synth_cells`) | b85404a, third full pass (`size`) | met |
 | Core utilization | 52% at placement | 53.0% on the stitched database | b85404a, third full pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | -0.726 ns at slow in `func` and `bist` (43 endpoints, 21.4 ns in all); `shift`, typical and fast met. 992591c: -0.693 ns (36 endpoints, 16.9 ns) | b85404a, third full pass; 992591c, working build (build/signoff/full5) | open |
-| Hold, all modes and corners | >= 0 | met: +0.092 slow, +0.056 typical, +0.021 ns fast. 992591c: -0.003 ns at fast on one macro input | b85404a, third full pass; 992591c, working build | met on the third pass; open at 992591c |
-| Clock-pin slew | <= 150 ps at typical | 246 ps on 20 of 6,722 pins. 992591c: 252 ps on 28 pins | b85404a, third full pass; 992591c, working build | open |
+| Setup, all modes and corners | >= 0 | -0.726 ns at slow in `func` and `bist` (43 endpoints, 21.4 ns in all); `shift`, typical and fast met. 992591c: -0.693 ns (36 endpoints). f9959ed: -0.754 ns (40 endpoints, 20.0 ns) | b85404a, third full pass; 992591c, working build; f9959ed, clone build | open |
+| Hold, all modes and corners | >= 0 | met: +0.092 slow, +0.056 typical, +0.021 ns fast. 992591c: -0.003 ns at fast on one macro input. f9959ed: met, +0.036 slow, +0.025 typical, +0.010 ns fast | b85404a, third full pass; 992591c, working build; f9959ed, clone build | met |
+| Clock-pin slew | <= 150 ps at typical | 246 ps on 20 of 6,722 pins. 992591c: 252 ps on 28 pins. f9959ed: 228 ps on 19 pins | b85404a, third full pass; 992591c, working build; f9959ed, clone build | open |
 | Port skew | within the window of the mean | 0.23 ns at slow in `func`, 0.71 of 1.2 ns in `shift` | b85404a, third full pass | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.312 / 0.648 ns, `shift` 3.620 / 0.957 ns; typical `shift` skew 0.628 ns. 992591c: `func` 3.294 / 0.618 ns, `shift` 3.605 / 0.930 ns | b85404a, third full pass (`make signoff-checks`); 992591c, working build | open |
-| Slew, capacitance, fanout | none over | at slow 69 slew and 20 capacitance pins; 2 and 3 at typical, 1 capacitance pin at fast; fanout met. 992591c: 5 and 7 at slow, 0 and 3 at typical, 1 at fast | b85404a, third full pass; 992591c, working build | open |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.312 / 0.648 ns, `shift` 3.620 / 0.957 ns; typical `shift` skew 0.628 ns. 992591c: `func` 3.294 / 0.618 ns, `shift` 3.605 / 0.930 ns. f9959ed: `func` 3.297 / 0.608 ns, `shift` 3.637 / 0.948 ns, typical `shift` 0.623 ns | b85404a, third full pass (`make signoff-checks`); 992591c, working build; f9959ed, clone build | open |
+| Slew, capacitance, fanout | none over | at slow 69 slew and 20 capacitance pins; 2 and 3 at typical, 1 capacitance pin at fast; fanout met. 992591c: 5 and 7 at slow, 0 and 3 at typical, 1 at fast. f9959ed: 6 and 4 at slow, 0 and 2 at typical, 1 at fast | b85404a, third full pass; 992591c, working build; f9959ed, clone build | open |
 | Antennas | none | 0 nets | b85404a, third full pass | met |
 | Routing rules | none | 0 router violations, 0 opens, 0 shorts | b85404a, third full pass | met |
 | Virus power, typical | recorded | 217.4 mW; on the second full pass 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | b85404a, third full pass; 34e0594, second full pass | recorded |
@@ -123,8 +125,10 @@ Closed: everything in the table marked met. Open: the rows marked open.
   round on an extracted database made new long nets that it could not see
   (-1.38 ns in a trial). With every corner in one session the forwarded
   `tx_clk` reads 3 ns worse than at sign-off, so the ECO leaves the transmit
-  outputs to sign-off. The ECO takes 50 to 70 minutes, most of it in rerouting
-  and antenna rounds.
+  outputs to sign-off. Slew and capacitance misses that appear only once the
+  change is rerouted and extracted (6 and 4 pins at slow at f9959ed) are left;
+  a last round of driver buffers and hold repair alone is the next step. The
+  ECO takes 50 to 70 minutes, most of it in rerouting and antenna rounds.
 - Clock-pin slew over 150 ps at typical stands on the far registers of table-row
   leaf nets: a row's 7 or 8 registers spread over about 400 by 500 um, behind
   an `sg13g2_buf_16` that meets the limit at its output. A repeater half way to
