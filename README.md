@@ -65,8 +65,9 @@ and 4 pins at slow, and the own clock report at 3.297 / 0.608 ns in `func` and
 3.637 / 0.948 ns in `shift` at slow; DRC, LVS, antennas, routing, power
 (217.8 mW) and drop (VDD 1.549%) pass. The commit between (992591c) read -0.693
 ns of setup but left one hold miss of 3 ps at fast. A clean-checkout
-`make signoff` of f9959ed has not run; its routed stages are those of the third
-full pass, which rebuilt them exactly.
+`make signoff` of f9959ed has not run; the routed database that its ECO started
+from is byte for byte the one the third full pass rebuilt from a clean checkout
+(same SHA-256).
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
