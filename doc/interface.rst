@@ -42,7 +42,7 @@ Transmit timing
 ``tx_data`` and ``tx_frame`` are launched on the rising edge of ``tx_clk`` and
 are valid at the pins within 4.0 ns of the ``tx_clk`` edge that launched them,
 into a board load of 10 pF. The first half of output slot ``s`` of frame ``n``
-is launched 4,104 cycles after the edge that registered the first byte of slot
+is launched 4,105 cycles after the edge that registered the first byte of slot
 ``s`` of frame ``n``. Slots that carry no word are all zeros.
 
 SPI transfers

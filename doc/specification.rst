@@ -114,9 +114,9 @@ Output
 The output port carries one word per slot in two cycles: ``tx_data`` is bits
 31:16 in the first cycle and bits 15:0 in the second. ``tx_frame`` is high in
 the first cycle of output slot 0 of every processed frame. A word leaves
-exactly 4,104 cycles after it arrives, counted from the edge that registers its
+exactly 4,105 cycles after it arrives, counted from the edge that registers its
 first byte to the edge that launches its first output half, which is two frames
-plus a pipeline of 8 cycles. ``tx_clk`` is ``rx_clk`` forwarded through the
+plus a pipeline of 9 cycles. ``tx_clk`` is ``rx_clk`` forwarded through the
 clock tree and an output pad, and the data are launched on its rising edge.
 
 Frame lock
@@ -173,8 +173,9 @@ Edge               Event
 4,101 + 2s         readout geometry entry registered
 4,102 + 2s         readout azimuth registered
 4,103 + 2s         ``K`` readout bins registered
-4,104 + 2s         list compare; first half launched on ``tx_data``
-4,105 + 2s         second half launched
+4,104 + 2s         list compare; keep decision and word registered
+4,105 + 2s         first half launched on ``tx_data``
+4,106 + 2s         second half launched
 =================  ==============================================================
 
 Bank read-modify-write
@@ -361,6 +362,15 @@ The RTL is frozen as it stands at commit ``c21f42a``, the last commit that
 changed it. From here an RTL change needs a reason from a report, a review or a
 failing test, and the change names it. No report of the first full pass through
 layout and sign-off asked for one.
+
+One RTL change has been made since, on a report: the sign-off timing report of
+the ECO at commit ``f9959ed`` read -0.754 ns of setup at the slow corner in
+``func`` from the corridor filter's stage-3 bins (``bin_3_q``) through the
+32-entry list compare and the keep decision to the transmit register
+(``second_half_q``), with 1.3 ns of that in repeaters across the core. The
+filter now registers its keep decision and the word (stage 4) before the
+transmit unit, which adds one cycle: a word leaves 4,105 cycles after it
+arrives, inside the two frames plus at most ten cycles of the requirements.
 
 The outline is fixed. The floorplan sizes the core for 52.0% utilization by the
 synthesized cells with their scan twins and the macros, and ``make

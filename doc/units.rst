@@ -137,7 +137,7 @@ enables at the next edge, and ``sweep_valid`` rises at that edge. The sweep
 takes port B ahead of the bank operations still in flight, so their writes are
 lost. A scan in flight runs to its end on swept data and fills its list with
 whatever it finds there, while the other list is kept. The readout already in
-the corridor pipeline leaves on ``tx_data`` up to 7 cycles after the relock
+the corridor pipeline leaves on ``tx_data`` up to 8 cycles after the relock
 marker is registered.
 
 htt_regs

@@ -101,7 +101,7 @@ event compares its data with the case.
 
 The track lists are read in the window in which a list is stable, from the
 edge at which its frame's ``tx_frame`` leaves to 2,048 cycles later (edges
-4,104 to 6,152 of the frame). ``TRACK_STATUS`` is compared under the mask of
+4,105 to 6,153 of the frame). ``TRACK_STATUS`` is compared under the mask of
 that list, then entry 0, the last valid entry and, in the peaks run, one more.
 Every read is issued early enough that its request edge falls inside the
 window. The track reads of a window are skipped, with a progress line, where an

@@ -6,12 +6,13 @@ FRAME_CYCLES = 2048
 SLOTS = 1024
 ANGLE_BINS = 1024
 LIST_ENTRIES = 32
-LATENCY = 4104
+COMPARE = 4104
+LATENCY = 4105
 SWEEP_CYCLES = 1024
 SCAN_READ = 2053
 LIST_CLEAR = 2057
 LIST_COMPLETE = 4103
-WINDOW_END = 6152
+WINDOW_END = 6153
 
 # Outputs launched in the first cycles after a drop are left open, because
 # the specification gives no exact edge at which a frame in flight stops.
@@ -408,13 +409,15 @@ class HttModel:
                 trace.tx_frame[launch] = 1
                 trace.blocks.append(frame)
             for slot in range(SLOTS):
+                # The list compare decides at edge COMPARE and the word leaves one edge later
+                compare = frame.start + COMPARE + 2 * slot
                 edge = launch + 2 * slot
                 if edge >= cycles or not frame.alive(edge):
                     break
                 word = word_at(frame.start, slot)
                 fields = word_fields(word)
-                geometry_a, geometry_b = self.geometry(fields["row"], edge - 3)
-                width = self.register(CORRIDOR_WIDTH, edge)
+                geometry_a, geometry_b = self.geometry(fields["row"], compare - 3)
+                width = self.register(CORRIDOR_WIDTH, compare)
                 kept = fields["adc"] != 0 and (
                     fields["adc"] >= threshold_of(geometry_b)
                     or frame.track_list.passes(angle_bins(geometry_a, geometry_b, fields["pad"], K), width))

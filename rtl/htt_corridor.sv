@@ -27,8 +27,8 @@ module htt_corridor #(
   logic               request_valid_q;
   logic               request_first_q;
   logic               request_page_q;
-  logic [3:0]         valid_q;
-  logic [3:0]         first_q;
+  logic [4:0]         valid_q;
+  logic [4:0]         first_q;
   logic [3:0]         page_q;
 
   logic               gated_clk;
@@ -47,6 +47,8 @@ module htt_corridor #(
   logic [K-1:0]       in_range_3_q;
   logic               nonzero_3_q;
   logic               at_threshold_3_q;
+  logic               keep_4_q;
+  logic [31:0]        word_4_q;
 
   logic [20:0]        azimuth;
   logic [20:0]        step_ext;
@@ -74,8 +76,8 @@ module htt_corridor #(
       request_valid_q <= read_valid;
       request_first_q <= read_first;
       request_page_q  <= read_page;
-      valid_q         <= {valid_q[2:0], request_valid_q};
-      first_q         <= {first_q[2:0], request_first_q};
+      valid_q         <= {valid_q[3:0], request_valid_q};
+      first_q         <= {first_q[3:0], request_first_q};
       page_q          <= {page_q[2:0], request_page_q};
     end
   end
@@ -201,9 +203,21 @@ module htt_corridor #(
     end
   end
 
-  assign keep = nonzero_3_q & (at_threshold_3_q | (|match));
-  assign kept_word = word_3_q;
-  assign half_valid = valid_q[3];
-  assign half_first = first_q[3];
+  // Register the decision and the word, since the transmit unit lies
+  // across the core from the compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      keep_4_q <= 1'b0;
+      word_4_q <= '0;
+    end else begin
+      keep_4_q <= nonzero_3_q & (at_threshold_3_q | (|match));
+      word_4_q <= word_3_q;
+    end
+  end
+
+  assign keep = keep_4_q;
+  assign kept_word = word_4_q;
+  assign half_valid = valid_q[4];
+  assign half_first = first_q[4];
 
 endmodule

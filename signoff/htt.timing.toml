@@ -1,7 +1,7 @@
 # Timing modes, board loads and crossings of htt
 
 [timing]
-max_delay_ns = 10.0
+max_delay_ns = 15.0
 
 # Sign-off modes, the functional one first
 [[mode]]

@@ -6,7 +6,7 @@ module htt_tb;
 
   // Sizes
   localparam int FrameCycles = 2048;
-  localparam int Latency     = 4104;
+  localparam int Latency     = 4105;
   localparam int MaxCycles   = 65536;
   localparam int MaxConfig   = 2048;
   localparam int MaxEvents   = 1024;

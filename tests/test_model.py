@@ -95,12 +95,12 @@ def test_latency_of_one_word():
     word = make_word(0, 3, 17, 42, 300)
     place(stimulus, 2048 + 10, word)
     trace = HttModel(K).run(config_all_rows(1000, 64, 0, 100), stimulus)
-    launch = 2048 + 10 + 4104
+    launch = 2048 + 10 + 4105
     print("first half at %d" % launch)
     assert [edge for edge, value in enumerate(trace.tx_data) if value] == [launch, launch + 1]
     assert trace.tx_data[launch] == word >> 16
     assert trace.tx_data[launch + 1] == word & 0xFFFF
-    assert [edge for edge, value in enumerate(trace.tx_frame) if value] == [2048 + 4104, 4096 + 4104, 6144 + 4104]
+    assert [edge for edge, value in enumerate(trace.tx_frame) if value] == [2048 + 4105, 4096 + 4105, 6144 + 4105]
 
 
 def test_corridor():
@@ -113,8 +113,8 @@ def test_corridor():
     trace = HttModel(K).run(config_all_rows(16, 64, 0, 100), stimulus)
     assert trace.frames[0].track_list.entries == [(10, 0, 3)]
     print("corridor at distance 4 and 5")
-    assert trace.tx_data[2048 + 20 + 4104] != 0
-    assert trace.tx_data[2048 + 22 + 4104] == 0
+    assert trace.tx_data[2048 + 20 + 4105] != 0
+    assert trace.tx_data[2048 + 22 + 4105] == 0
 
 
 def test_stray_marker():
@@ -129,7 +129,7 @@ def test_stray_marker():
     assert model.read(STRAY_MARKERS, 3001) == 1
     assert model.read(STATUS, 3001) & 1 == 1
     assert [frame.start for frame in trace.frames][:3] == [2048, 4096, 6144]
-    assert trace.tx_data[4096 + 100 + 4104] == word >> 16
+    assert trace.tx_data[4096 + 100 + 4105] == word >> 16
 
 
 def test_relock():
@@ -143,6 +143,6 @@ def test_relock():
     print("frames %s" % starts)
     assert (5048, False) in starts and (7096, True) in starts
     assert model.read(STRAY_MARKERS, 5100) == 1
-    assert trace.tx_frame[5048 + 4104] == 0 and trace.tx_data[5048 + 4104] == 0
-    assert trace.tx_frame[7096 + 4104] == 1 and trace.tx_data[7096 + 4104] != 0
-    assert not any(trace.tx_data[5048 + 12:7096 + 4104])
+    assert trace.tx_frame[5048 + 4105] == 0 and trace.tx_data[5048 + 4105] == 0
+    assert trace.tx_frame[7096 + 4105] == 1 and trace.tx_data[7096 + 4105] != 0
+    assert not any(trace.tx_data[5048 + 12:7096 + 4105])

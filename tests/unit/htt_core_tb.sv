@@ -5,7 +5,7 @@
 module htt_core_tb;
 
   localparam int FRAME = 2048;
-  localparam int LATENCY = 4104;
+  localparam int LATENCY = 4105;
   localparam int FRAMES = 10;
 
   logic        clk;
@@ -117,7 +117,7 @@ module htt_core_tb;
     end
   endtask
 
-  // Check every launched half against the word sent 4,104 edges earlier
+  // Check every launched half against the word sent 4,105 edges earlier
   // A frame that started before the relock marker and leaves after it is
   // dropped, and the 8 edges after the marker are left open.
   always @(posedge clk) begin

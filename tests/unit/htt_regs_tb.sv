@@ -32,6 +32,7 @@ module htt_regs_tb;
   logic [5:0]  bist_status = 6'b100101;
   logic [3:0]  bist_fail_macro = 4'd9;
   logic [9:0]  bist_fail_addr = 10'h2a5;
+  logic [2*K+2:0] bist_fail_map = 19'h5_a5c3;
   logic [15:0] stray_count = 16'h1234;
   logic        reg_list;
   logic [4:0]  reg_entry;
@@ -86,6 +87,7 @@ module htt_regs_tb;
     .bist_status     (bist_status),
     .bist_fail_macro (bist_fail_macro),
     .bist_fail_addr  (bist_fail_addr),
+    .bist_fail_map   (bist_fail_map),
     .stray_count     (stray_count),
     .reg_list        (reg_list),
     .reg_entry       (reg_entry),
@@ -220,6 +222,7 @@ module htt_regs_tb;
     read_check("BIST_RESULT", 15'h0004, 32'h0000_96a5);
     read_check("STRAY_MARKERS", 15'h0007, 32'h0000_1234);
     read_check("TRACK_STATUS", 15'h0008, 32'h0301_2005);
+    read_check("BIST_FAIL_MAP", 15'h0009, 32'h0005_a5c3);
     spi_write(15'h0000, 32'h0);
     spi_write(15'h0003, 32'hffff_ffff);
     read_check("ID after write", 15'h0000, 32'h4854_0108);
@@ -230,7 +233,7 @@ module htt_regs_tb;
     spi_write(15'h0115 | 15'h0400, 32'hffff_ffff);
     read_check("CONTROL after aliased write", 15'h0001, 32'h1);
     read_check("GEOMETRY_A[21] after aliased write", 15'h0115, 32'h0);
-    read_check("unmapped 0x0009", 15'h0009, 32'h0);
+    read_check("unmapped 0x000a", 15'h000a, 32'h0);
     read_check("unmapped 0x0185", 15'h0185, 32'h0);
     read_check("unmapped 0x0240", 15'h0240, 32'h0);
     read_check("unmapped 0x7fff", 15'h7fff, 32'h0);

@@ -4,7 +4,7 @@ The Hough track-seed tagger is a concentrator chip for one sector of a time
 projection chamber, in IHP SG13G2 at 100 MHz. It receives the 32-bit sample
 words of 64 pad rows on two byte lanes, votes every seed word into eight
 curvature banks of 1,024 angle bins, finds the peaks of each frame, and returns
-every word exactly 4,104 cycles (two frames plus 8) after it arrived. A
+every word exactly 4,105 cycles (two frames plus 9) after it arrived. A
 low-amplitude word outside every track corridor leaves as an empty slot. The
 chip holds about 28,000 cells and 11 SRAM macros (eight two-port banks and
 three single-port frame buffers) inside 65 pads, with full scan, memory BIST
@@ -26,7 +26,11 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 The RTL is frozen as it stands at commit c21f42a, the last commit that changed
 it: from here an RTL change needs a reason from a report, a review or a failing
 test. No report of the first full pass asked for an RTL change: every miss it
-found lies in the flow, the layout or the own checks. Coverage (90% of lines and
+found lies in the flow, the layout or the own checks. One change has been made
+since, on the sign-off timing report of the ECO at f9959ed (-0.754 ns of setup
+from the corridor filter's list compare to the transmit register): the filter
+registers its keep decision and the word before the transmit unit, and the
+latency grew from 4,104 to 4,105 cycles (specification, Design freeze). Coverage (90% of lines and
 branches) runs in CI with the bench. The outline is fixed, sized for 52.0% utilization of the core by the
 synthesized cells with their scan twins and the macros (`make check-floorplan`
 measures 53.0% on the placed and stitched database before the clock tree):
