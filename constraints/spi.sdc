@@ -21,9 +21,10 @@ set_disable_timing -from A1 -to X [get_cells u_core.u_regs.u_spi_clock_mux.u_cel
 set_max_delay -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks rx_clk] 10.0
 # The request's direction, address and data are launched by the same spi_clk edge as the toggle and held until the
 # acknowledge returns. Every rx_clk load of them (the read data, the table and control registers, the table rows' clock
-# gates) is enabled by the toggle after both synchronizer stages, so at the third rx_clk edge after the first stage
-# takes the toggle, or later: the clock latencies cancel, and they have two rx_clk periods (20 ns) after the toggle's
-# own arrival. The bound of 15 ns leaves 5 ns for skew between the launching registers and the clock uncertainty.
+# gates) is enabled by the toggle after both synchronizer stages, so at the second rx_clk edge after the one at which
+# the first stage takes the toggle, or later. Counted from the toggle's own arrival at the first stage, the clock
+# latencies cancel and they have two rx_clk periods (20 ns). The bound of 15 ns leaves 5 ns for the skew between the
+# launching registers and the clock uncertainty.
 set_max_delay -ignore_clock_latency -from [get_cells {u_core.u_regs.request_write_reg u_core.u_regs.request_addr* u_core.u_regs.request_data* u_core.reg_list_reg u_core.reg_entry*}] -to [get_clocks rx_clk] 15.0
 # The two clocks have no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks rx_clk]

@@ -144,15 +144,23 @@ Crossings
 ---------
 
 Every path between ``rx_clk`` and ``spi_clk`` is bounded with
-``set_max_delay -ignore_clock_latency`` of 10 ns in each direction, and its hold
-check is removed with ``set_false_path -hold``. No clock groups and no full
+``set_max_delay -ignore_clock_latency`` of 10 ns in each direction, except the
+held request fields into ``rx_clk``, which are bounded at 15 ns (below), and its
+hold check is removed with ``set_false_path -hold``. No clock groups and no full
 false paths are used, so that a crossing keeps a bound.
 
 From the SPI domain, the request toggle and the held direction, address and
 data leave their flops at the same ``spi_clk`` edge. The toggle reaches the
 first stage of ``u_request_sync`` and the core loads the held fields two
 ``rx_clk`` edges later at the earliest, that is at least 20 ns after the
-launch. A 10 ns bound on the held fields leaves a full core cycle of margin.
+launch. Counted from the toggle's own arrival at the first stage, the clock
+latencies cancel, and the held fields have two ``rx_clk`` periods. They were
+bounded at 10 ns up to commit f9959ed, whose sign-off read -0.338 ns on the path
+from the address register ``u_core.reg_entry[1]_reg`` through the track-list
+read multiplexer to ``u_core.u_regs.read_data_q[27]_reg``; the bound is now
+15 ns, which leaves 5 ns of the 20 for the skew between the launching registers
+and the clock uncertainty. The sign-off setting ``max_delay_ns`` (the longest
+``set_max_delay``) is 15 ns to match. The toggle itself keeps 10 ns.
 Into the SPI domain, the read data and the acknowledge toggle leave their
 ``rx_clk`` flops at the same edge, and the data are loaded at SPI edge 24 only
 after the acknowledge has passed two ``spi_clk`` edges, so 10 ns is far inside
