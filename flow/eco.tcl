@@ -39,7 +39,15 @@ set eco_launch_skew 0.40
 # (an sg13g2_buf_8 stage with its wire took 0.22 to 0.24 ns in a trial on the ECO of 6913c1a)
 set eco_capture_stage 0.25
 set eco_capture_buffer sg13g2_buf_8
+# A last round on the extracted result of the rounds before, with only driver buffers and hold
+# repair: repair design times the nets that it changes by wire load (EST-0027), so the slew and
+# capacitance misses of the rerouted nets show only once they are extracted (6 and 4 pins at slow
+# at f9959ed, among them a row clock-gate enable at 2.86 ns and request_data[12] at 376 fF).
+set eco_polish 1
 # Rounds can be set from the environment for trials on a copy of the build
+if {[info exists ::env(ECO_POLISH)]} {
+  set eco_polish $::env(ECO_POLISH)
+}
 if {[info exists ::env(ECO_ROUNDS)]} {
   set eco_rounds $::env(ECO_ROUNDS)
 }
@@ -244,6 +252,73 @@ proc balance_test_clock {} {
     $mux_iterm disconnect
     $mux_iterm connect $best
   }
+}
+
+# A falling-edge register on the SPI clock takes its clock inverter's input from near the root of
+# the SPI tree. The SPI output register (core_spi_miso_reg) is the chip's only falling-edge
+# register, behind an sg13g2_inv_1 on a leaf net of that tree. In shift mode rx_clk clocks the SPI
+# domain, and the falling edge of rx_clk leaves the pad 0.58 ns later than the rising one at
+# slow, so this register was the latest sink of the tree at f9959ed (3.637 ns at slow, over the
+# 3.5 ns limit, against 3.297 ns for the next). Its paths are half-cycle paths from and to the
+# SPI registers and to the spi_miso port, with tens of ns to spare in either direction.
+proc pull_inverted_sinks {} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set clocks_register 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set clocks_register 1
+      }
+    }
+    if {!$clocks_register} {
+      continue
+    }
+    # Walk up the buffers of the tree to the net that the SPI clock mux drives
+    set input [$inst findITerm A]
+    set chain {}
+    set net [$input getNet]
+    set root 0
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq {}} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match *u_spi_clock_mux* [[$driver getInst] getName]]} {
+        set root 1
+        break
+      }
+      if {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      lappend chain $net
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {!$root} {
+      continue
+    }
+    # The net nearest the mux with room for one more load; the mux's own net is left to its buffer
+    set best {}
+    foreach net $chain {
+      if {[llength [$net getITerms]] - 1 < $::max_fanout} {
+        set best $net
+      }
+    }
+    if {$best ne {} && $best ne [$input getNet]} {
+      puts "eco: inverter [$inst getName] of a falling-edge register moves from [[$input getNet] getName] to [$best getName]"
+      $input disconnect
+      $input connect $best
+      incr moved
+    }
+  }
+  puts "eco: $moved inverters of falling-edge registers moved up the SPI tree"
 }
 
 # Put a buffer in front of some loads of a net, at a place given in database units
@@ -492,36 +567,12 @@ proc skew_launch_registers {round} {
   puts "eco round $round: $moved launch registers clocked earlier"
 }
 
-# One round of change
-# Returns the router's marker count, or -1 where the router stopped.
-proc eco_round {round} {
+# The full repair of a round: the test clock's balance, clock drivers, repair design, driver
+# buffers, useful skew, setup repair and hold repair
+proc full_repair {round} {
   global build block
-  # Global routing of the routed nets, as the base for incremental routing of the changed ones
-  # The macro rows' channels keep their full capacity, as in the global routing stage.
-  foreach {layer adjustment} $::channel_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  foreach band [logic_bands] {
-    foreach {layer adjustment} $::layer_adjustments {
-      set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
-    }
-  }
-  remove_fillers
-  global_route -start_incremental
-
-  set ::eco_moved {}
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set pins_before {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
-  }
-
   balance_test_clock
+  pull_inverted_sinks
 
   # A stronger driver for every clock net whose sinks see a slew over the clock-pin limit
   # Where the driver is already sg13g2_buf_16 the slew comes from the wire to a few sinks about
@@ -574,6 +625,45 @@ proc eco_round {round} {
   unset_dont_use sg13g2_dlygate*
   repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
   set_dont_use $::eco_dont_use
+}
+
+# One round of change: a full one, or a polish round (driver buffers and hold repair alone)
+# Returns the router's marker count, or -1 where the router stopped.
+proc eco_round {round {kind full}} {
+  global build block
+  # Global routing of the routed nets, as the base for incremental routing of the changed ones
+  # The macro rows' channels keep their full capacity, as in the global routing stage.
+  foreach {layer adjustment} $::channel_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  foreach band [logic_bands] {
+    foreach {layer adjustment} $::layer_adjustments {
+      set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  set ::eco_moved {}
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  if {$kind eq "polish"} {
+    buffer_weak_drivers $round
+    unset_dont_use sg13g2_dlygate*
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
+    set_dont_use $::eco_dont_use
+  } else {
+    full_repair $round
+  }
 
   set locked [legalize_changed $masters]
   fix_pin_access $masters
@@ -673,13 +763,27 @@ set best [open_violations]
 set best_setup [worst_setup]
 puts "eco: $best open items on the routed database, worst setup slack $best_setup ns"
 
-for {set round 1} {$round <= $eco_rounds && $best > 0} {incr round} {
-  set markers [eco_round $round]
+# The database in memory, with its extraction read: a dropped round leaves none
+set memory_db $build/route.odb
+for {set round 1} {$round <= $eco_rounds + $eco_polish && $best > 0} {incr round} {
+  set kind full
+  if {$round > $eco_rounds} {
+    # The polish round starts from the kept database alone
+    if {$memory_db ne $best_db} {
+      puts "eco: no polish round, since the database in memory is not the kept one"
+      break
+    }
+    set kind polish
+  }
+  set memory_db {}
+  puts "eco round $round: $kind"
+  set markers [eco_round $round $kind]
   if {$markers != 0} {
     puts "eco round $round: the router left $markers markers (-1: it stopped), so the round is dropped"
     break
   }
   write_db $build/eco_$round.odb
+  set memory_db $build/eco_$round.odb
   extract $build/eco_$round.odb $build/eco_$round.spef
   report_scenes $build/eco.rpt "after round $round"
   report_clock_tree $build/eco.rpt "clock tree at slow, func, extracted, after round $round"

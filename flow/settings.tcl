@@ -181,6 +181,12 @@ set clock_gate_cell sg13g2_slgcp_1
 # Leaf buffers and the last balance stage drive up to eight registers: sg13g2_buf_4 left 308 ps
 # of clock slew at typical on 783 register pins of the routed chip (limit 150 ps).
 set gate_leaf_buffer sg13g2_buf_8
+# A gate's group of registers spans at most this much (half-perimeter of its bounding box, um).
+# A table row's registers lie wherever their bits' read multiplexers are, and groups split by
+# count alone spanned up to 400 by 500 um: their far registers read 228 to 252 ps of clock slew
+# at typical behind an sg13g2_buf_16 leaf at f9959ed and 992591c, and were the latest sinks of
+# the tree (3.297 ns at slow).
+set gate_group_span 400.0
 set transmit_registers {core_tx_data* core_tx_frame*}
 set transmit_clock_pad u_pad_tx_clk
 set transmit_leaf_buffer sg13g2_buf_4

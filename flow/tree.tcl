@@ -46,16 +46,19 @@ set tree_net [output_net clk_trunk_[expr {$stages - 1}]]
 puts "trunk: $stages buffers from [format %.0f $start_x] to [format %.0f $center_x] um at y [format %.0f $center_y] um"
 
 # Split the registers behind each clock gate into groups of at most cluster_size by location,
-# and give every group its own copy of the gate and a leaf buffer behind it.
+# and no wider than gate_group_span (the half-perimeter of their bounding box), and give every
+# group its own copy of the gate and a leaf buffer behind it.
 # A gate then sits one level above the leaf like a tree buffer, instead of heading a tree of its
 # own below the main tree, which put 1.8 ns of skew between gated and free registers. The leaf
 # buffer keeps the clock edge sharp, since the gate cell is weak.
 proc split_by_location {pins} {
-  if {[llength $pins] <= $::cluster_size} {
-    return [list $pins]
-  }
   set xs [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $::cluster_size && $span <= $::gate_group_span)} {
+    return [list $pins]
+  }
   set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -integer -command [list apply {{index a b} {
