@@ -296,14 +296,19 @@ Results on the RTL
 ------------------
 
 Every run passes on the RTL. The sign-off bench check ran the twelve runs from
-a start of zeros. By hand, with the same Verilator options, they were also run
-from all ones (``+verilator+rand+reset+1``) and from three random starts
-(``+verilator+rand+reset+2`` with seeds 11, 12 and 13), and all 48 passed.
+a start of zeros; the figures below are from its run on the RTL with the
+corridor filter's stage 4 (commit ``cc0d983``), which also passed coverage,
+mutants, equivalence, crossings and the RTL and SDC checks. By hand, with the
+same Verilator options, the runs were also made from all ones
+(``+verilator+rand+reset+1``) and from three random starts
+(``+verilator+rand+reset+2`` with seeds 11, 12 and 13), and all 48 passed; those
+hand runs were made on the RTL before stage 4 (commit ``c21f42a``) and were not
+repeated.
 
 =========================================  ========  =============================================================
 Run                                        Result    Figures
 =========================================  ========  =============================================================
-``+test=workload +case=workload``          pass      ``words_per_kcycle 500``, ``latency_cycles 4104``
+``+test=workload +case=workload``          pass      ``words_per_kcycle 500``, ``latency_cycles 4105``
 ``+test=random +case=random1``             pass
 ``+test=random +case=random2``             pass
 ``+test=random +case=random3``             pass
@@ -311,9 +316,9 @@ Run                                        Result    Figures
 ``+test=peaks +case=peaks``                pass
 ``+test=tables +case=tables``              pass
 ``+test=resets``                           pass
-``+test=spi``                              pass      32,415 checks, most of them on the echoed traffic
+``+test=spi``                              pass      32,416 checks, most of them on the echoed traffic
 ``+test=markers +case=markers``            pass
-``+test=bist``                             pass      ``bist_done`` seen 41,029 cycles after the start, all 64
+``+test=bist``                             pass      ``bist_done`` seen 41,030 cycles after the start, all 64
                                                      track-list entries read
 ``+test=bist_fault +sram_fault=2c5``       pass      ``BIST_RESULT`` ``0x000102c5``, ``BIST_FAIL_MAP``
                                                      ``0x0007ffff``, ``bist_done`` seen 41,189 cycles after the
