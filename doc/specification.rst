@@ -372,7 +372,7 @@ filter now registers its keep decision and the word (stage 4) before the
 transmit unit, which adds one cycle: a word leaves 4,105 cycles after it
 arrives, inside the two frames plus at most ten cycles of the requirements.
 
-The outline is fixed. The floorplan sizes the core for 52.0% utilization by the
+The outline was fixed at the freeze. The floorplan sizes the core for 52.0% utilization by the
 synthesized cells with their scan twins and the macros, and ``make
 check-floorplan`` measures 53.0% on the placed and stitched database before the
 clock tree, within its tolerance of 3 points:
@@ -385,3 +385,8 @@ die         3829.92 x 2819.88 um         10,799,915 um2
 ==========  ===========================  ================
 
 The die area is a goal of the design (``die_area_um2``) from the freeze on.
+The floorplan computes the outline from the synthesized area rather than holding
+the figures above, so the corridor filter's stage 4 (35 registers) made the core
+one site (0.48 um) wider on the fourth full pass: core 3049.92 x 2033.64 um
+(6,202,439 um2), die 3830.40 x 2819.88 um (10,801,268 um2). Holding the outline
+to the table above is open.

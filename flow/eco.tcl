@@ -355,6 +355,18 @@ proc add_buffer {net loads master x y kind} {
   return $buffer
 }
 
+# The mean place of some pins, in database units
+proc center_of {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
 # Loads in groups of at most max_fanout, split in halves across their longer extent
 proc group_loads {loads} {
   if {[llength $loads] <= $::max_fanout} {
@@ -427,10 +439,19 @@ proc buffer_weak_drivers {round} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
-    # Antenna diodes stay on the driver's net
+    # Antenna diodes follow the loads, each to the group nearest it: left on the driver's net,
+    # where they sit along the old route, they kept its long wire, and the polish round of the
+    # fourth full pass left an sg13g2_o21ai_1 on 0.198 pF behind its new buffer (2.4 ns, and
+    # 0.25 ns of setup lost)
     set loads {}
+    set diodes {}
     foreach iterm [$net getITerms] {
-      if {$iterm ne $driver && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+      if {$iterm eq $driver} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+        lappend diodes $iterm
+      } else {
         lappend loads $iterm
       }
     }
@@ -441,16 +462,36 @@ proc buffer_weak_drivers {round} {
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
       $first setLocation [expr {int($dx)}] [expr {int($dy)}]
       dict set ::eco_moved [$first getName] 1
+      set output [[$first findITerm X] getNet]
+      foreach iterm $diodes {
+        $iterm disconnect
+        $iterm connect $output
+      }
       incr moved
     } else {
       # One buffer for each group of at most max_fanout loads, nearest ones together: one
       # buffer in front of every load of request_data[12] (47 of them) broke the fanout limit
       set groups [group_loads $loads]
+      set centers [lmap group $groups {center_of $group}]
+      foreach iterm $diodes {
+        lassign [$iterm getAvgXY] found x y
+        set nearest 0
+        set best_distance {}
+        for {set index 0} {$index < [llength $centers]} {incr index} {
+          lassign [lindex $centers $index] cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$best_distance eq {} || $distance < $best_distance} {
+            set best_distance $distance
+            set nearest $index
+          }
+        }
+        lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
+      }
       foreach group $groups {
         add_buffer $net $group $::eco_driver_buffer $dx $dy driver_buffer
         incr added
       }
-      puts "eco: [llength $groups] buffers at the driver of $name ([llength $loads] loads)"
+      puts "eco: [llength $groups] buffers at the driver of $name ([llength $loads] loads, [llength $diodes] diodes)"
     }
   }
   puts "eco round $round: [dict size $nets] nets over a limit, $moved buffers moved to their drivers, $added buffers added"

@@ -2,7 +2,8 @@ Flow runs
 =========
 
 Every run below uses the RTL of commit ``c21f42a`` and the flow of commit ``4564a1a`` with
-the timing-closure stages added on top (``flow/resize.tcl`` to ``flow/views.tcl``). Timing
+the timing-closure stages added on top (``flow/resize.tcl`` to ``flow/views.tcl``), except the
+last two, which use the RTL with the corridor filter's stage 4 (commit ``85de1a8``). Timing
 is at slow in ``func`` (``bist`` gives the same figures) unless a corner is named. Setup and
 hold before routing use placement or global-route estimates, after routing the flow's own
 extraction. Area is the placed cell and macro area over the core.
@@ -181,6 +182,33 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 
      - flow_9_eco
+   * - polish round alone on the ECO of f9959ed, trial (cc0d983's ECO script)
+     - ECO, partial sign-off
+     - -0.651 (sign-off)
+     - -16.55 (sign-off)
+     - +0.034 (sign-off)
+     - 
+     - 0
+     - 
+     - flow_10_keep_stage
+   * - stage 4 with the earlier gate groups, working build (ECO of cc0d983)
+     - ECO
+     - -0.41 (ECO, extracted as sign-off)
+     - -1.89
+     - -0.08 (ECO)
+     - 
+     - 0
+     - 
+     - flow_10_keep_stage
+   * - clean checkout of cc0d983 (ECO script of c760e58), fourth full pass
+     - sign-off
+     - -0.350 (sign-off)
+     - -2.16 (sign-off)
+     - +0.021 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - signoff_4_clean_checkout
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -12,7 +12,8 @@ and an SPI register port.
 
 ![Routed chip](runs/layout_routed.png)
 
-The picture shows the routed chip of the third full pass (commit b85404a): two rows of four banks
+The picture shows the routed chip of the fourth full pass (commit cc0d983, ECO script of
+c760e58): two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -31,77 +32,83 @@ since, on the sign-off timing report of the ECO at f9959ed (-0.754 ns of setup
 from the corridor filter's list compare to the transmit register): the filter
 registers its keep decision and the word before the transmit unit, and the
 latency grew from 4,104 to 4,105 cycles (specification, Design freeze). Coverage (90% of lines and
-branches) runs in CI with the bench. The outline is fixed, sized for 52.0% utilization of the core by the
+branches) runs in CI with the bench. The outline was fixed at the freeze, sized for 52.0% utilization of the core by the
 synthesized cells with their scan twins and the macros (`make check-floorplan`
-measures 53.0% on the placed and stitched database before the clock tree):
+measured 53.0% on the placed and stitched database before the clock tree).
+The floorplan computes it from the synthesized area rather than holding it, so
+the corridor's stage 4 made the fourth pass's core one site (0.48 um) wider;
+holding the outline of the freeze is open:
 
 | Outline | Size | Area |
 |---|---|---|
-| core | 3049.44 x 2033.64 um | 6,201,463 um2 |
-| die | 3829.92 x 2819.88 um | 10,799,915 um2 |
+| core at the freeze | 3049.44 x 2033.64 um | 6,201,463 um2 |
+| die at the freeze | 3829.92 x 2819.88 um | 10,799,915 um2 |
+| core, fourth full pass | 3049.92 x 2033.64 um | 6,202,439 um2 |
+| die, fourth full pass | 3830.40 x 2819.88 um | 10,801,268 um2 |
 
 ## Status
 
-The design is **not signed off**. The third full pass ran `make signoff` from a
-clean checkout of commit b85404a to a filled GDS with seal ring and hand-off
-views, the full sign-off command in `func`, `shift` and `bist` at slow, typical
-and fast, and the project's own checks, in 137 minutes
-([runs/signoff_3_clean_checkout.rst](runs/signoff_3_clean_checkout.rst)). Its
-verdict is `SIGNOFF OPEN htt (not signed off): 25 passed; open: slack, clocks,
-electrical`: every check reached a verdict, and the three open checks fail only
-on items that stand in `signoff/pending` with their figures. The kit's DRC deck
-(0 markers), LVS (26 of 26), routing, antennas, equivalence, the RTL match,
-structure, crossings, the gate-level bench, power and static drop pass, and hold
-is met in every mode and corner. Open: setup at slow (-0.726 ns, the corridor
-filter's keep decision to the transmit unit), clock-pin slew (246 ps on 20
-pins), slew and capacitance (69 and 20 pins at slow), and the own clock report
-(0.648 ns of skew at slow in `func`, 3.62 ns of insertion in `shift`). The
-kit's extra DRC rules were left out, as at a release of this size (see Known
-weaknesses).
+The design is **not signed off**. The fourth full pass ran `make signoff` from a
+clean checkout of commit cc0d983 (with the ECO script of c760e58, which changes
+`flow/eco.tcl` alone, pulled in before the ECO stage) to a filled GDS with seal
+ring and hand-off views, the full sign-off command in `func`, `shift` and `bist`
+at slow, typical and fast, and the project's own checks, in 212 minutes
+([runs/signoff_4_clean_checkout.rst](runs/signoff_4_clean_checkout.rst)). Its
+verdict was `SIGNOFF FAIL htt (not signed off): 25 passed; failed: clocks; open:
+slack, electrical`: `clocks` failed only because its pending row had nothing
+left under it, since clock-pin slew is now met (106.9 ps at typical against
+150 ps). Commit 23bbaff removed that row, and the sign-off command was run again
+on the same build at that commit; its verdict is in the same record. The kit's
+DRC deck (0 markers), LVS (26 of 26), routing, antennas, equivalence, the RTL
+match, structure, crossings, the bench and gate-level bench, coverage, mutants,
+power (221.2 mW) and static drop (VDD 1.584%) pass, and hold is met in every
+mode and corner. Open: setup at slow (-0.350 ns on 10 endpoints: two of the
+peak finder's list-entry clock-gate enables, the corridor's keep register and
+one stage-1 register), slew and capacitance at slow (28 and 10 pins) and one
+capacitance pin at typical, and the own clock report's skew at slow (0.639 ns
+in `func`, 0.809 ns in `shift`, limit 0.6 ns; insertion is now within 3.5 ns).
+The kit's extra DRC rules were left out, as at a release of this size (see
+Known weaknesses).
 
-Since then the ECO stage buffers the drivers of long nets and uses the tree's
-spread for useful skew (runs/flow_9_eco.rst). Its current form (commit f9959ed),
-rerun from the same routed database in a clone of that commit and judged by the
-whole sign-off command, gives `SIGNOFF OPEN` with the same three open checks:
-setup -0.754 ns at slow (40 endpoints), hold met in every mode and corner
-(+0.010 ns at fast), clock-pin slew 228 ps on 19 pins, slew and capacitance 6
-and 4 pins at slow, and the own clock report at 3.297 / 0.608 ns in `func` and
-3.637 / 0.948 ns in `shift` at slow; DRC, LVS, antennas, routing, power
-(217.8 mW) and drop (VDD 1.549%) pass. The commit between (992591c) read -0.693
-ns of setup but left one hold miss of 3 ps at fast. A clean-checkout
-`make signoff` of f9959ed has not run; the routed database that its ECO started
-from is byte for byte the one the third full pass rebuilt from a clean checkout
-(same SHA-256).
+This pass made one RTL change since the freeze (the corridor filter's stage 4,
+on the sign-off report of f9959ed), bounded the SPI request fields at 15 ns
+after their synchronizer, split the clock gates' register groups by span, and
+added ECO steps ([runs/flow_10_keep_stage.rst](runs/flow_10_keep_stage.rst)).
+Against the ECO of f9959ed (setup -0.754 ns on 40 endpoints, clock-pin slew
+228 ps on 19 pins, slew and capacitance 6 and 4 pins at slow), setup and
+clock-pin slew improved and slew and capacitance got worse: the ECO's polish
+round, which would have mended most of them, lost 0.25 ns of setup and was
+dropped by the stage's own rule.
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bench on RTL, 12 runs | every run passes | 16 of 16 items | b85404a, third full pass | met |
-| Full-rate voting | >= 500 words per 1,000 cycles | 500 | b85404a, third full pass (`bench_words_per_kcycle`) | met |
-| Fixed latency | 4,096 to 4,106 cycles | 4,104 for every word | b85404a, third full pass (`bench_latency_cycles`) | met |
-| RTL coverage | 90% of lines and branches | passed | b85404a, third full pass | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | b85404a, third full pass | met |
-| Gate-level bench | synthesized and final netlists | 24 of 24 items | b85404a, third full pass | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | b85404a, third full pass | met |
-| Cells (K = 8) | 62,000 ceiling | 27,896 synthesized (30,122 with the flow's buffers, `synth_cells`) | b85404a, third full pass (`size`) | met |
-| Core utilization | 52% at placement | 53.0% on the stitched database | b85404a, third full pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | -0.726 ns at slow in `func` and `bist` (43 endpoints, 21.4 ns in all); `shift`, typical and fast met. 992591c: -0.693 ns (36 endpoints). f9959ed: -0.754 ns (40 endpoints, 20.0 ns) | b85404a, third full pass; 992591c, working build; f9959ed, clone build | open |
-| Hold, all modes and corners | >= 0 | met: +0.092 slow, +0.056 typical, +0.021 ns fast. 992591c: -0.003 ns at fast on one macro input. f9959ed: met, +0.036 slow, +0.025 typical, +0.010 ns fast | b85404a, third full pass; 992591c, working build; f9959ed, clone build | met |
-| Clock-pin slew | <= 150 ps at typical | 246 ps on 20 of 6,722 pins. 992591c: 252 ps on 28 pins. f9959ed: 228 ps on 19 pins | b85404a, third full pass; 992591c, working build; f9959ed, clone build | open |
-| Port skew | within the window of the mean | 0.23 ns at slow in `func`, 0.71 of 1.2 ns in `shift` | b85404a, third full pass | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.312 / 0.648 ns, `shift` 3.620 / 0.957 ns; typical `shift` skew 0.628 ns. 992591c: `func` 3.294 / 0.618 ns, `shift` 3.605 / 0.930 ns. f9959ed: `func` 3.297 / 0.608 ns, `shift` 3.637 / 0.948 ns, typical `shift` 0.623 ns | b85404a, third full pass (`make signoff-checks`); 992591c, working build; f9959ed, clone build | open |
-| Slew, capacitance, fanout | none over | at slow 69 slew and 20 capacitance pins; 2 and 3 at typical, 1 capacitance pin at fast; fanout met. 992591c: 5 and 7 at slow, 0 and 3 at typical, 1 at fast. f9959ed: 6 and 4 at slow, 0 and 2 at typical, 1 at fast | b85404a, third full pass; 992591c, working build; f9959ed, clone build | open |
-| Antennas | none | 0 nets | b85404a, third full pass | met |
-| Routing rules | none | 0 router violations, 0 opens, 0 shorts | b85404a, third full pass | met |
-| Virus power, typical | recorded | 217.4 mW; on the second full pass 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | b85404a, third full pass; 34e0594, second full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.546% (18.5 mV), VSS 1.103% (13.2 mV) | b85404a, third full pass | met, 0.05 points of margin |
-| Density | deck's limits | no window under or over its limit | b85404a, third full pass | met |
-| DRC | none | 0 markers from 591 rules and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | b85404a, third full pass | met, extra rules outside the command |
-| LVS | match | 26 of 26 items | b85404a, third full pass | met |
-| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | b85404a, third full pass (`make signoff-checks`) | met |
-| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,680 and 1,681 flops shift both patterns; 8,856 reset cycles, none unknown | b85404a, third full pass (`make signoff-checks`) | met |
-| Die area (goal) | fixed outline | 10,799,915 um2 | b85404a, third full pass (`goals`) | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items | cc0d983, fourth full pass | met |
+| Full-rate voting | >= 500 words per 1,000 cycles | 500 | cc0d983, fourth full pass (`bench_words_per_kcycle`) | met |
+| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | cc0d983, fourth full pass (`bench_latency_cycles`) | met |
+| RTL coverage | 90% of lines and branches | passed | cc0d983, fourth full pass | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | cc0d983, fourth full pass | met |
+| Gate-level bench | synthesized and final netlists | 24 of 24 items | cc0d983, fourth full pass | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | cc0d983, fourth full pass | met |
+| Cells (K = 8) | 62,000 ceiling | 27,782 (`size`; 29,999 with the flow's buffers, `synth_cells`) | cc0d983, fourth full pass | met |
+| Core utilization | 52% at placement | 52.9% on the stitched database | cc0d983, fourth full pass (`make signoff-checks`) | met |
+| Setup, all modes and corners | >= 0 | -0.350 ns at slow in `func` and `bist` (10 endpoints, 2.16 ns in all); `shift`, typical and fast met. Third full pass (b85404a): -0.726 ns, 43 endpoints; f9959ed: -0.754 ns, 40 endpoints | cc0d983, fourth full pass; b85404a, third full pass; f9959ed, clone build | open |
+| Hold, all modes and corners | >= 0 | met: +0.094 slow, +0.053 typical, +0.021 ns fast | cc0d983, fourth full pass | met |
+| Clock-pin slew | <= 150 ps at typical | 106.9 ps, none over. f9959ed: 228 ps on 19 pins | cc0d983, fourth full pass; f9959ed, clone build | met |
+| Port skew | within the window of the mean | 0.22 ns at slow in `func` (0.5 allowed), 0.55 of 1.2 ns in `shift` | cc0d983, fourth full pass | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.302 / 0.639 ns, `shift` 3.471 / 0.809 ns; typical and fast within both. f9959ed: `func` 3.297 / 0.608 ns, `shift` 3.637 / 0.948 ns | cc0d983, fourth full pass (`make signoff-checks`); f9959ed, clone build | open (skew at slow) |
+| Slew, capacitance, fanout | none over | at slow 28 slew and 10 capacitance pins (12 in `shift`); 1 capacitance pin at typical in `shift`; none at fast; fanout met. f9959ed: 6 and 4 at slow, 0 and 2 at typical, 1 at fast | cc0d983, fourth full pass; f9959ed, clone build | open |
+| Antennas | none | 0 nets | cc0d983, fourth full pass | met |
+| Routing rules | none | 0 router violations, 0 opens of 44,402 nets, 0 shorts | cc0d983, fourth full pass | met |
+| Virus power, typical | recorded | 221.2 mW; on the second full pass 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | cc0d983, fourth full pass; 34e0594, second full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.584% (19.0 mV), VSS 1.160% (13.9 mV) | cc0d983, fourth full pass | met, 0.016 points of margin |
+| Density | deck's limits | no window under or over its limit | cc0d983, fourth full pass | met |
+| DRC | none | 0 markers from 591 rules and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | cc0d983, fourth full pass | met, extra rules outside the command |
+| LVS | match | 26 of 26 items | cc0d983, fourth full pass | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | cc0d983, fourth full pass (`make signoff-checks`) | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,689 and 1,690 flops shift both patterns; 8,856 reset cycles, none unknown | cc0d983, fourth full pass (`make signoff-checks`) | met |
+| Die area (goal) | the outline of the freeze | 10,801,268 um2 (sign-off `die_area_um2`): one site column (0.48 um) wider than the 10,799,915 um2 of the freeze, since the floorplan sizes the core from the cell area | cc0d983, fourth full pass; b85404a, third full pass | open: the outline is not pinned |
 
 ## Known weaknesses
 
@@ -113,37 +120,50 @@ Closed: everything in the table marked met. Open: the rows marked open.
   nothing but the 906 Pad.fR markers at the kit's pads
   (runs/signoff_2_clean_checkout.rst); that hand run is not the sign-off
   command's verdict.
-- The setup miss at slow is the corridor filter's stage 3: about 6 ns through
-  the 32-entry track match and the `keep` decision (combinational outputs of
-  the filter), then 1.3 ns through five `sg13g2_buf_16` across the core to the
-  transmit unit. The ECO's useful skew stays within the tree's own spread, so it
-  cannot cover this; the report asks for a register stage between the filter's
-  keep decision and the transmit unit (one more cycle of latency, 4,105 within
-  the 4,096 to 4,106 target), an RTL change not made.
+- The setup misses at slow (-0.350 ns, fourth full pass) are three paths. The
+  peak finder's list-entry clock-gate enables of `g_list[1].g_entry[28]` and
+  `g_entry[3]` end in an `sg13g2_o21ai_1` (the kit's only size) that drives the
+  entry's gate copies, which the split by span spread further apart: 2.4 ns at
+  2.95 ns of slew in the ECO's own timing; a driver buffer there is what the
+  ECO's polish round does. The corridor's keep register (-0.336 ns) still has
+  about 10 ns of list compare with the 448-way fanout of the list select in
+  front of it, now without the wire to the transmit unit. The corridor's
+  stage-1 register `step_1_q[6]` (-0.277 ns) sits behind the readout geometry
+  multiplexer, 64 rows wide.
 - The stages before the ECO estimate wires without the sign-off command's
-  capacitance scale (1.12 at slow): global routing read -0.55 ns of setup where
-  sign-off reads -1.57 ns on the routed result, so the ECO carries the rest of
-  the repair. In the ECO, setup repair on extracted nets can resize cells and
-  swap pins but not buffer (`RSZ-0075 makeBufferedNet failed`), and new nets
-  are timed by wire load until the next extraction, so repair design cannot
-  see long wires: the ECO's own driver buffers cover those it leaves. A second
-  round on an extracted database made new long nets that it could not see
-  (-1.38 ns in a trial). With every corner in one session the forwarded
+  capacitance scale (1.12 at slow): on the fourth pass global routing read no
+  register-to-register miss where the routed result read -1.41 ns in the ECO's
+  timing, so the ECO carries the rest of the repair. In the ECO, setup repair on
+  extracted nets can resize cells and swap pins but not buffer (`RSZ-0075
+  makeBufferedNet failed`), and new nets are timed by wire load until the next
+  extraction, so repair design cannot see long wires: the ECO's own driver
+  buffers cover those it leaves. With every corner in one session the forwarded
   `tx_clk` reads 3 ns worse than at sign-off, so the ECO leaves the transmit
-  outputs to sign-off. Slew and capacitance misses that appear only once the
-  change is rerouted and extracted (6 and 4 pins at slow at f9959ed) are left;
-  a last round of driver buffers and hold repair alone is the next step. The
-  ECO takes 50 to 70 minutes, most of it in rerouting and antenna rounds.
-- Clock-pin slew over 150 ps at typical stands on the far registers of table-row
-  leaf nets: a row's 7 or 8 registers spread over about 400 by 500 um, behind
-  an `sg13g2_buf_16` that meets the limit at its output. A repeater half way to
-  them made those sinks 0.25 ns later (3.73 ns at slow, over the 3.5 ns
-  insertion limit) and was dropped; clustering each row's registers near its
-  clock gate is a placement change not made.
-- The own clock report fails at slow: on the third full pass 3.312 ns and
-  0.648 ns in `func`, 3.620 ns and 0.957 ns in `shift` (limits 3.5 and 0.6
-  ns); in `shift` the SPI registers behind the test clock mux are the latest
-  sinks. Its SPEFs carry the sign-off extraction and corner scale.
+  outputs to sign-off. The polish round (driver buffers and hold repair on the
+  extracted result) mended most slew and capacitance misses in its trials (6
+  and 4 pins at slow to 2 and 2 on f9959ed; 42 to 26 items in the fourth pass's
+  own count) but lost 0.25 ns of setup on the fourth pass, where the stage's
+  rule dropped it, so 28 slew and 10 capacitance pins stand at slow. The ECO
+  took 110 minutes on the fourth pass beside other runs.
+- The SPI request fields into `rx_clk` are bounded at 15 ns on the argument of
+  doc/constraints.rst (two `rx_clk` periods after the toggle's arrival, less
+  5 ns); no simulation checks that margin. With the longer bound the placement
+  stage left the path longer (15.4 ns routed on the working build of
+  runs/flow_10_keep_stage.rst; 13.4 ns after the fourth pass's ECO, in its
+  own timing).
+- The own clock report's skew fails at slow: 0.639 ns in `func` and 0.809 ns
+  in `shift` on the fourth full pass (limit 0.6 ns); insertion is within
+  3.5 ns (3.302 and 3.471 ns). In `shift` the SPI output register is the latest
+  sink: its active edge is the fall of `rx_clk`, which leaves the pad 0.58 ns
+  later than the rise at slow. In `func` the latest are the peak finder's
+  entry-table registers behind their gate copies, the earliest bank 2's
+  registers. The split of gate groups by span (981 gate copies, from 708) closed
+  clock-pin slew but gave the tree builder more gated sinks to balance: the
+  ECO read 0.691 ns of skew on the routed database against 0.530 ns with the
+  earlier groups. Its SPEFs carry the sign-off extraction and corner scale.
+- The outline is computed from the synthesized area at 52% and not held to the
+  freeze's figures: the fourth pass's die is one site column wider
+  (10,801,268 um2 against 10,799,915 um2).
 - The placement stage's repair builds fanout trees of `sg13g2_buf_1` up to ten
   levels deep (the vote unit's row address); these trees carried the worst setup
   paths of earlier ECO trials.
@@ -155,8 +175,9 @@ Closed: everything in the table marked met. Open: the rows marked open.
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
-- The static drop on VDD is 1.55% against 1.6%: 0.05 points of margin, with no
-  change to the grid since the first full pass.
+- The static drop on VDD is 1.584% against 1.6% on the fourth full pass
+  (1.55% on the third): 0.016 points of margin, with no change to the grid
+  since the first full pass, while the virus power rose to 221.2 mW.
 - The own clock report and the sign-off command measure the tree differently
   (the own report takes the latest and earliest arrival over every register and
   macro clock pin at one corner; the command judges clock-pin slew and the
@@ -185,10 +206,11 @@ for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
 `make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
 
-On the third full pass (commit b85404a) `make signoff` took 137 minutes from a
-clean checkout on 15 cores with other runs beside it: 97 to the hand-off views
-(detailed routing 24 and the ECO 48 of them), then the sign-off command 35 (its
-DRC deck the longest check) and the own checks 6.
+On the fourth full pass (commit cc0d983, ECO script of c760e58) `make signoff`
+took 212 minutes from a clean checkout on 15 cores with two other flow runs
+beside it for most of the flow: 183 to the hand-off views (detailed routing 49
+and the ECO 110 of them), then the sign-off command 25 and the own checks 4. On
+the third full pass (commit b85404a) it took 137 minutes.
 
 The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang,
