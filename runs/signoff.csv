@@ -1,18 +1,18 @@
 name,figure,value
-htt,bench_latency_cycles,4104
-htt,bench_power_from_ns,730185
+htt,bench_latency_cycles,4105
+htt,bench_power_from_ns,730195
 htt,bench_power_to_ns,934905
 htt,bench_words_per_kcycle,500
-htt,cell_area_um2,922292
-htt,core_area_um2,6.20146e+06
-htt,die_area_um2,1.07999e+07
-htt,excepted_endpoints,32078
-htt,exceptions,17
-htt,hold_slack_ns,0.009883
-htt,max_delays_ns,10
+htt,cell_area_um2,931607
+htt,core_area_um2,6.20244e+06
+htt,die_area_um2,1.08013e+07
+htt,excepted_endpoints,41662
+htt,exceptions,18
+htt,hold_slack_ns,0.020542
+htt,max_delays_ns,25
 htt,period_ns,10
-htt,power_mw,217.778
-htt,setup_slack_ns,-0.753898
-htt,synth_cells,30122
-htt,timed_endpoints,74500
-htt,wire_length_um,4.70138e+06
+htt,power_mw,221.196
+htt,setup_slack_ns,-0.349547
+htt,synth_cells,29999
+htt,timed_endpoints,75932
+htt,wire_length_um,4.62223e+06

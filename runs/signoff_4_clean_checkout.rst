@@ -25,7 +25,10 @@ Verdict
 ``clocks`` check failed only on its pending row: clock-pin slew is met (106.9 ps at typical
 against 150 ps, 0 of 6,757 pins over), and the command fails a pending row under which nothing
 fails. Commit ``23bbaff`` removed the row, and the sign-off command was run again on the same
-build at that commit (below).
+build at that commit (``signoff run signoff/htt.toml -j 8 --record --out build/signoff/full2``,
+25 minutes): ``SIGNOFF OPEN htt (not signed off): 26 passed; open: slack, electrical``, with
+``clocks`` passing (21 of 21) and every other figure as below. Its ``--record`` wrote
+``runs/signoff.csv``, committed with this record.
 
 Passed: ``design``, ``size`` (27,782 cells), ``structure``, ``bench`` (16 of 16, latency 4,105
 cycles), ``equiv``, ``crossings``, ``coverage``, ``antenna`` (0 nets), ``placement``,

@@ -57,8 +57,9 @@ at slow, typical and fast, and the project's own checks, in 212 minutes
 verdict was `SIGNOFF FAIL htt (not signed off): 25 passed; failed: clocks; open:
 slack, electrical`: `clocks` failed only because its pending row had nothing
 left under it, since clock-pin slew is now met (106.9 ps at typical against
-150 ps). Commit 23bbaff removed that row, and the sign-off command was run again
-on the same build at that commit; its verdict is in the same record. The kit's
+150 ps). Commit 23bbaff removed that row, and the sign-off command, run again
+on the same build at that commit, gives `SIGNOFF OPEN htt (not signed off): 26
+passed; open: slack, electrical`; `runs/signoff.csv` is from that run. The kit's
 DRC deck (0 markers), LVS (26 of 26), routing, antennas, equivalence, the RTL
 match, structure, crossings, the bench and gate-level bench, coverage, mutants,
 power (221.2 mW) and static drop (VDD 1.584%) pass, and hold is met in every
