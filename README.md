@@ -79,7 +79,11 @@ Against the ECO of f9959ed (setup -0.754 ns on 40 endpoints, clock-pin slew
 228 ps on 19 pins, slew and capacitance 6 and 4 pins at slow), setup and
 clock-pin slew improved and slew and capacitance got worse: the ECO's polish
 round, which would have mended most of them, lost 0.25 ns of setup and was
-dropped by the stage's own rule.
+dropped by the stage's own rule. The cause was read from its database: its
+driver buffers left the antenna diodes on the driver's net, which kept the long
+wire there (an `sg13g2_o21ai_1` still on 0.198 pF behind its new buffer).
+Commit b096fe5 moves the diodes with the loads; no sign-off run has judged it
+yet.
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
