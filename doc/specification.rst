@@ -358,12 +358,11 @@ and ``u_pad_iovss_<side>_<i>``.
 Design freeze
 -------------
 
-The RTL is frozen as it stands at commit ``c21f42a``, the last commit that
-changed it. From here an RTL change needs a reason from a report, a review or a
+The RTL was frozen at commit ``c21f42a``. From there an RTL change needs a reason from a report, a review or a
 failing test, and the change names it. No report of the first full pass through
 layout and sign-off asked for one.
 
-One RTL change has been made since, on a report: the sign-off timing report of
+One RTL change has been made since (commit ``85de1a8``), on a report: the sign-off timing report of
 the ECO at commit ``f9959ed`` read -0.754 ns of setup at the slow corner in
 ``func`` from the corridor filter's stage-3 bins (``bin_3_q``) through the
 32-entry list compare and the keep decision to the transmit register

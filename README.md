@@ -24,11 +24,10 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Design freeze
 
-The RTL is frozen as it stands at commit c21f42a, the last commit that changed
-it: from here an RTL change needs a reason from a report, a review or a failing
-test. No report of the first full pass asked for an RTL change: every miss it
+The RTL was frozen at commit c21f42a: from there an RTL change needs a reason
+from a report, a review or a failing test. No report of the first full pass asked for an RTL change: every miss it
 found lies in the flow, the layout or the own checks. One change has been made
-since, on the sign-off timing report of the ECO at f9959ed (-0.754 ns of setup
+since (commit 85de1a8), on the sign-off timing report of the ECO at f9959ed (-0.754 ns of setup
 from the corridor filter's list compare to the transmit register): the filter
 registers its keep decision and the word before the transmit unit, and the
 latency grew from 4,104 to 4,105 cycles (specification, Design freeze). Coverage (90% of lines and
