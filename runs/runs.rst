@@ -3,7 +3,7 @@ Flow runs
 
 Every run below uses the RTL of commit ``c21f42a`` and the flow of commit ``4564a1a`` with
 the timing-closure stages added on top (``flow/resize.tcl`` to ``flow/views.tcl``), except the
-last two, which use the RTL with the corridor filter's stage 4 (commit ``85de1a8``). Timing
+last three, which use the RTL with the corridor filter's stage 4 (commit ``85de1a8``). Timing
 is at slow in ``func`` (``bist`` gives the same figures) unless a corner is named. Setup and
 hold before routing use placement or global-route estimates, after routing the flow's own
 extraction. Area is the placed cell and macro area over the core.
@@ -209,6 +209,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 
      - signoff_4_clean_checkout
+   * - fourth pass's routed database, ECO onward at b096fe5 (polish round kept)
+     - sign-off
+     - -0.332 (sign-off)
+     - -0.835 (sign-off)
+     - +0.030 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 
+     - signoff_5_eco_rerun
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -12,8 +12,8 @@ and an SPI register port.
 
 ![Routed chip](runs/layout_routed.png)
 
-The picture shows the routed chip of the fourth full pass (commit cc0d983, ECO script of
-c760e58): two rows of four banks
+The picture shows the routed chip of the fourth full pass with the ECO rerun at
+commit b096fe5: two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -58,7 +58,7 @@ slack, electrical`: `clocks` failed only because its pending row had nothing
 left under it, since clock-pin slew is now met (106.9 ps at typical against
 150 ps). Commit 23bbaff removed that row, and the sign-off command, run again
 on the same build at that commit, gives `SIGNOFF OPEN htt (not signed off): 26
-passed; open: slack, electrical`; `runs/signoff.csv` is from that run. The kit's
+passed; open: slack, electrical`. The kit's
 DRC deck (0 markers), LVS (26 of 26), routing, antennas, equivalence, the RTL
 match, structure, crossings, the bench and gate-level bench, coverage, mutants,
 power (221.2 mW) and static drop (VDD 1.584%) pass, and hold is met in every
@@ -81,8 +81,21 @@ round, which would have mended most of them, lost 0.25 ns of setup and was
 dropped by the stage's own rule. The cause was read from its database: its
 driver buffers left the antenna diodes on the driver's net, which kept the long
 wire there (an `sg13g2_o21ai_1` still on 0.198 pF behind its new buffer).
-Commit b096fe5 moves the diodes with the loads; no sign-off run has judged it
-yet.
+Commit b096fe5 moves the diodes with the loads.
+
+**Latest figures.** The fourth pass's build, rerun from its routed database with
+the ECO of b096fe5 (the stages before the ECO are the same for a clean checkout
+of that commit) and judged by the whole sign-off command and the own checks
+([runs/signoff_5_eco_rerun.rst](runs/signoff_5_eco_rerun.rst)), gives
+`SIGNOFF OPEN htt (not signed off): 26 passed; open: slack, electrical`: setup
+-0.332 ns at slow on 5 endpoints (the corridor's keep register, two vote-unit
+azimuth registers, two corridor stage-1 registers; the peak finder's gate
+enables now meet), hold met everywhere (+0.030 ns at fast), slew and
+capacitance 5 and 3 pins at slow and 1 capacitance pin at typical, clock-pin
+slew met, DRC, LVS, routing, antennas, power (221.2 mW) and drop (VDD 1.584%)
+passing, and the own clock report's skew at slow 0.651 ns in `func` and
+0.795 ns in `shift` (limit 0.6 ns). The table below gives these figures;
+`runs/signoff.csv` is from this run.
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
@@ -97,16 +110,16 @@ Closed: everything in the table marked met. Open: the rows marked open.
 | Equivalence, RTL match, structure, crossings | pass | pass | cc0d983, fourth full pass | met |
 | Cells (K = 8) | 62,000 ceiling | 27,782 (`size`; 29,999 with the flow's buffers, `synth_cells`) | cc0d983, fourth full pass | met |
 | Core utilization | 52% at placement | 52.9% on the stitched database | cc0d983, fourth full pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | -0.350 ns at slow in `func` and `bist` (10 endpoints, 2.16 ns in all); `shift`, typical and fast met. Third full pass (b85404a): -0.726 ns, 43 endpoints; f9959ed: -0.754 ns, 40 endpoints | cc0d983, fourth full pass; b85404a, third full pass; f9959ed, clone build | open |
-| Hold, all modes and corners | >= 0 | met: +0.094 slow, +0.053 typical, +0.021 ns fast | cc0d983, fourth full pass | met |
-| Clock-pin slew | <= 150 ps at typical | 106.9 ps, none over. f9959ed: 228 ps on 19 pins | cc0d983, fourth full pass; f9959ed, clone build | met |
-| Port skew | within the window of the mean | 0.22 ns at slow in `func` (0.5 allowed), 0.55 of 1.2 ns in `shift` | cc0d983, fourth full pass | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.302 / 0.639 ns, `shift` 3.471 / 0.809 ns; typical and fast within both. f9959ed: `func` 3.297 / 0.608 ns, `shift` 3.637 / 0.948 ns | cc0d983, fourth full pass (`make signoff-checks`); f9959ed, clone build | open (skew at slow) |
-| Slew, capacitance, fanout | none over | at slow 28 slew and 10 capacitance pins (12 in `shift`); 1 capacitance pin at typical in `shift`; none at fast; fanout met. f9959ed: 6 and 4 at slow, 0 and 2 at typical, 1 at fast | cc0d983, fourth full pass; f9959ed, clone build | open |
+| Setup, all modes and corners | >= 0 | -0.332 ns at slow in `func` and `bist` (5 endpoints, 0.835 ns in all); `shift`, typical and fast met. Fourth full pass (cc0d983): -0.350 ns, 10 endpoints; third (b85404a): -0.726 ns, 43 endpoints; f9959ed: -0.754 ns, 40 endpoints | b096fe5, fourth pass's routed database with its ECO; cc0d983, fourth full pass; b85404a, third full pass; f9959ed, clone build | open |
+| Hold, all modes and corners | >= 0 | met: +0.116 slow, +0.063 typical, +0.030 ns fast | b096fe5, fourth pass's routed database with its ECO | met |
+| Clock-pin slew | <= 150 ps at typical | 106.9 ps, none over. f9959ed: 228 ps on 19 pins | b096fe5, fourth pass's routed database with its ECO; cc0d983, fourth full pass; f9959ed, clone build | met |
+| Port skew | within the window of the mean | 0.21 ns at slow in `func` (0.5 allowed), 0.53 of 1.2 ns in `shift` | b096fe5, fourth pass's routed database with its ECO | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.316 / 0.651 ns, `shift` 3.461 / 0.795 ns; typical and fast within both. Fourth full pass: 3.302 / 0.639 and 3.471 / 0.809 ns. f9959ed: `func` 3.297 / 0.608 ns, `shift` 3.637 / 0.948 ns | b096fe5, fourth pass's routed database with its ECO (`make signoff-checks`); cc0d983, fourth full pass; f9959ed, clone build | open (skew at slow) |
+| Slew, capacitance, fanout | none over | at slow 5 slew and 3 capacitance pins; 1 capacitance pin at typical; none at fast; fanout met. Fourth full pass: 28 and 10 at slow. f9959ed: 6 and 4 at slow, 0 and 2 at typical, 1 at fast | b096fe5, fourth pass's routed database with its ECO; cc0d983, fourth full pass; f9959ed, clone build | open |
 | Antennas | none | 0 nets | cc0d983, fourth full pass | met |
-| Routing rules | none | 0 router violations, 0 opens of 44,402 nets, 0 shorts | cc0d983, fourth full pass | met |
-| Virus power, typical | recorded | 221.2 mW; on the second full pass 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | cc0d983, fourth full pass; 34e0594, second full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.584% (19.0 mV), VSS 1.160% (13.9 mV) | cc0d983, fourth full pass | met, 0.016 points of margin |
+| Routing rules | none | 0 router violations, 0 opens of 44,436 nets, 0 shorts | b096fe5, fourth pass's routed database with its ECO | met |
+| Virus power, typical | recorded | 221.2 mW (also with the ECO of b096fe5); on the second full pass 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | cc0d983, fourth full pass; 34e0594, second full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.584% (19.0 mV), VSS 1.161% (13.9 mV); fourth full pass the same to 0.001 points | b096fe5, fourth pass's routed database with its ECO | met, 0.016 points of margin |
 | Density | deck's limits | no window under or over its limit | cc0d983, fourth full pass | met |
 | DRC | none | 0 markers from 591 rules and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | cc0d983, fourth full pass | met, extra rules outside the command |
 | LVS | match | 26 of 26 items | cc0d983, fourth full pass | met |
@@ -124,16 +137,16 @@ Closed: everything in the table marked met. Open: the rows marked open.
   nothing but the 906 Pad.fR markers at the kit's pads
   (runs/signoff_2_clean_checkout.rst); that hand run is not the sign-off
   command's verdict.
-- The setup misses at slow (-0.350 ns, fourth full pass) are three paths. The
-  peak finder's list-entry clock-gate enables of `g_list[1].g_entry[28]` and
-  `g_entry[3]` end in an `sg13g2_o21ai_1` (the kit's only size) that drives the
-  entry's gate copies, which the split by span spread further apart: 2.4 ns at
-  2.95 ns of slew in the ECO's own timing; a driver buffer there is what the
-  ECO's polish round does. The corridor's keep register (-0.336 ns) still has
-  about 10 ns of list compare with the 448-way fanout of the list select in
-  front of it, now without the wire to the transmit unit. The corridor's
-  stage-1 register `step_1_q[6]` (-0.277 ns) sits behind the readout geometry
-  multiplexer, 64 rows wide.
+- The setup misses at slow (-0.332 ns with the ECO of b096fe5) are three
+  paths. The corridor's keep register (-0.332 ns) still has about 10 ns of list
+  compare with the 448-way fanout of the list select in front of it, now
+  without the wire to the transmit unit. The vote unit's azimuth registers
+  (-0.239 ns) are fed from a buffer's write-data register. The corridor's
+  stage-1 registers `step_1_q` (-0.105 ns) sit behind the readout geometry
+  multiplexer, 64 rows wide. On the fourth full pass the worst were the peak
+  finder's list-entry clock-gate enables (-0.350 ns), each an `sg13g2_o21ai_1`
+  (the kit's only size) driving gate copies that the split by span spread
+  apart; the polish round's driver buffers mend them with b096fe5.
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): on the fourth pass global routing read no
   register-to-register miss where the routed result read -1.41 ns in the ECO's
@@ -147,17 +160,20 @@ Closed: everything in the table marked met. Open: the rows marked open.
   extracted result) mended most slew and capacitance misses in its trials (6
   and 4 pins at slow to 2 and 2 on f9959ed; 42 to 26 items in the fourth pass's
   own count) but lost 0.25 ns of setup on the fourth pass, where the stage's
-  rule dropped it, so 28 slew and 10 capacitance pins stand at slow. The ECO
-  took 110 minutes on the fourth pass beside other runs.
+  rule dropped it, since its buffers left the antenna diodes, and with them the
+  long wires, on the drivers' nets. With b096fe5 the round is kept and leaves 5
+  slew and 3 capacitance pins at slow and 1 capacitance pin at typical, on nets
+  that it changed and timed by wire load. The ECO took 110 minutes on each
+  run.
 - The SPI request fields into `rx_clk` are bounded at 15 ns on the argument of
   doc/constraints.rst (two `rx_clk` periods after the toggle's arrival, less
   5 ns); no simulation checks that margin. With the longer bound the placement
   stage left the path longer (15.4 ns routed on the working build of
   runs/flow_10_keep_stage.rst; 13.4 ns after the fourth pass's ECO, in its
   own timing).
-- The own clock report's skew fails at slow: 0.639 ns in `func` and 0.809 ns
-  in `shift` on the fourth full pass (limit 0.6 ns); insertion is within
-  3.5 ns (3.302 and 3.471 ns). In `shift` the SPI output register is the latest
+- The own clock report's skew fails at slow: 0.651 ns in `func` and 0.795 ns
+  in `shift` with the ECO of b096fe5 (0.639 and 0.809 ns on the fourth full
+  pass; limit 0.6 ns); insertion is within 3.5 ns (3.316 and 3.461 ns). In `shift` the SPI output register is the latest
   sink: its active edge is the fall of `rx_clk`, which leaves the pad 0.58 ns
   later than the rise at slow. In `func` the latest are the peak finder's
   entry-table registers behind their gate copies, the earliest bank 2's
