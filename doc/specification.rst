@@ -173,7 +173,7 @@ Edge               Event
 4,101 + 2s         readout geometry entry registered
 4,102 + 2s         readout azimuth registered
 4,103 + 2s         ``K`` readout bins registered
-4,104 + 2s         list compare; keep decision and word registered
+4,104 + 2s         list compare; entries' matches and word registered
 4,105 + 2s         first half launched on ``tx_data``
 4,106 + 2s         second half launched
 =================  ==============================================================
@@ -371,6 +371,16 @@ filter now registers its keep decision and the word (stage 4) before the
 transmit unit, which adds one cycle: a word leaves 4,105 cycles after it
 arrives, inside the two frames plus at most ten cycles of the requirements.
 
+A second RTL change, made after the fourth full pass, answers the sign-off timing report of the
+fourth pass's routed database with the ECO of commit ``b096fe5``: setup at the slow
+corner in ``func`` read -0.332 ns from the corridor's list select
+(``readout_list``) through the list compare and the 32-way OR of the entries'
+matches to the registered keep decision, 2.7 ns of it in that OR and the threshold
+term. Stage 4 now registers the 32 matches, the nonzero flag and the threshold flag
+(34 registers in place of the one decision register), and the decision is formed
+from them in the same cycle, ahead of the transmit unit's masks. The ports see the
+same cycles: the latency stays 4,105 cycles.
+
 The outline was fixed at the freeze. The floorplan sizes the core for 52.0% utilization by the
 synthesized cells with their scan twins and the macros, and ``make
 check-floorplan`` measures 53.0% on the placed and stitched database before the
@@ -384,8 +394,9 @@ die         3829.92 x 2819.88 um         10,799,915 um2
 ==========  ===========================  ================
 
 The die area is a goal of the design (``die_area_um2``) from the freeze on.
-The floorplan computes the outline from the synthesized area rather than holding
-the figures above, so the corridor filter's stage 4 (35 registers) made the core
-one site (0.48 um) wider on the fourth full pass: core 3049.92 x 2033.64 um
-(6,202,439 um2), die 3830.40 x 2819.88 um (10,801,268 um2). Holding the outline
-to the table above is open.
+Up to the fourth full pass the floorplan computed the outline from the synthesized
+area, so the corridor filter's stage 4 (35 registers) made the core one site
+(0.48 um) wider there: core 3049.92 x 2033.64 um (6,202,439 um2), die 3830.40 x
+2819.88 um (10,801,268 um2). From the same commit the floorplan holds the core
+of the table above (``core_outline`` in the flow settings) and fails if it is off
+the site and row grid or smaller than the pads and bank rows need.

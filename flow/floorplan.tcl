@@ -62,6 +62,25 @@ set core_height [expr {max($core_height, $min_die_height - 2 * $margin)}]
 # Snap the core to sites and rows
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Hold the outline of the freeze where one is set; it must lie on the site and row grid
+if {[llength $core_outline] == 2} {
+  lassign $core_outline core_width core_height
+  foreach {size pitch name} [list $core_width $site_width width $core_height $row_height height] {
+    set steps [expr {$size / $pitch}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      puts "ERROR: the fixed core $name $size um is not a whole number of $pitch um steps"
+      exit 1
+    }
+  }
+  if {$core_height < $min_die_height - 2 * $margin || $core_width < $core_min_width} {
+    puts "ERROR: the fixed core outline $core_outline is smaller than the pads or bank rows need"
+    exit 1
+  }
+} elseif {[llength $core_outline] != 0} {
+  puts "ERROR: core_outline must be empty or hold a width and a height"
+  exit 1
+}
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -52,6 +52,10 @@ set target_utilization 0.52
 set core_aspect 1.5
 set core_max_aspect 1.6
 set core_min_width 3042.0
+# The core outline fixed at the design freeze (README, Design freeze): sized for 52% utilization
+# of the core by the scan netlist of that commit, then held, so that the die area stays the goal
+# that the sign-off limits name. Empty, the floorplan sizes the core from the cell area.
+set core_outline {3049.44 2033.64}
 set seal_ring_offset 70.0
 set bond_pad_size 70.0
 set pad_length 180.0

@@ -47,7 +47,9 @@ module htt_corridor #(
   logic [K-1:0]       in_range_3_q;
   logic               nonzero_3_q;
   logic               at_threshold_3_q;
-  logic               keep_4_q;
+  logic [31:0]        match_4_q;
+  logic               nonzero_4_q;
+  logic               at_threshold_4_q;
   logic [31:0]        word_4_q;
 
   logic [20:0]        azimuth;
@@ -203,19 +205,25 @@ module htt_corridor #(
     end
   end
 
-  // Register the decision and the word, since the transmit unit lies
-  // across the core from the compare
+  // Register the entries' matches and the word, since the transmit unit lies across the core
+  // from the compare. The decision is formed after the registers, in the same cycle as the
+  // word, so that the 32-way OR is not in series with the compare (slack check at slow:
+  // the list select through the compare and the OR to a registered decision missed by 0.33 ns).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      keep_4_q <= 1'b0;
-      word_4_q <= '0;
+      match_4_q        <= '0;
+      nonzero_4_q      <= 1'b0;
+      at_threshold_4_q <= 1'b0;
+      word_4_q         <= '0;
     end else begin
-      keep_4_q <= nonzero_3_q & (at_threshold_3_q | (|match));
-      word_4_q <= word_3_q;
+      match_4_q        <= match;
+      nonzero_4_q      <= nonzero_3_q;
+      at_threshold_4_q <= at_threshold_3_q;
+      word_4_q         <= word_3_q;
     end
   end
 
-  assign keep = keep_4_q;
+  assign keep = nonzero_4_q & (at_threshold_4_q | (|match_4_q));
   assign kept_word = word_4_q;
   assign half_valid = valid_q[4];
   assign half_first = first_q[4];
