@@ -31,6 +31,12 @@ set eco_antenna_margin 30
 set eco_access_tries 10
 # Buffer put next to a driver whose net stays over a slew or capacitance limit after repair
 set eco_driver_buffer sg13g2_buf_8
+# Driver buffers also go on nets whose slew is over this, in ns, below the cells' 2.507 ns limit
+# at slow: rerouting in the polish round of b096fe5 took two row clock-gate enables, each an
+# sg13g2_o21ai_1 on 460 um of wire, from 2.31 and 2.48 ns (under the limit, so left alone) to
+# 2.69 and 2.52 ns, and they stayed open at sign-off. At 2.0 ns the extracted first round of that
+# ECO held about 100 such nets.
+set eco_weak_driver_slew 2.0
 # Launch registers of failing setup paths take their clock from up to this much earlier in their
 # own chain of balance buffers, at slow, but never earlier than the earliest sink of the tree
 set eco_launch_skew 0.40
@@ -392,17 +398,26 @@ proc net_driver {net} {
   return {}
 }
 
-# A buffer next to each driver whose net is still over a slew or capacitance limit after repair
-# design, which times the nets that it changes by wire load (EST-0027) and so leaves long wires
+# A buffer next to each driver whose net is still over a slew or capacitance limit, or over
+# eco_weak_driver_slew, after repair design, which times the nets that it changes by wire load (EST-0027) and so leaves long wires
 # behind weak drivers: after the trial of 6913c1a, 28 clock-gate enables of the table rows, each
 # an sg13g2_o21ai_1 (the kit's only size) 430 um from the buffer that it drives, read 2.5 to
 # 3.3 ns of slew at slow. A net whose single load is a buffer gets that buffer moved next to
 # its driver instead; other nets get a new buffer there, in front of all their loads.
 proc buffer_weak_drivers {round} {
   case_analysis unset
+  # The tighter slew limit holds for this report alone; the SDCs set no design-wide limit
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition $::eco_weak_driver_slew [current_design]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition 1000.0 [current_design]
+  }
   case_analysis set
   set clock_names {}
   foreach net [clock_nets] {
