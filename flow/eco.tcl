@@ -45,6 +45,25 @@ set eco_launch_skew 0.40
 # (an sg13g2_buf_8 stage with its wire took 0.22 to 0.24 ns in a trial on the ECO of 6913c1a)
 set eco_capture_stage 0.25
 set eco_capture_buffer sg13g2_buf_8
+# Buffer in front of a macro's hold-short inputs on a net shared with logic, and how far from the
+# macro's pins, in um, an antenna diode on that net goes with them
+set eco_macro_buffer sg13g2_buf_4
+set eco_macro_diode_reach 20.0
+# A skew round after the others: registers of rx_clk whose clock arrives more than
+# eco_skew_target before the latest sink (at slow, in this stage's timing) get one buffer stage in
+# front of their clock pins, where the paths that they launch have room for it; hold repair
+# follows. The own clock report read 0.651 ns of skew at slow in func with the ECO of b096fe5
+# (limit 0.6 ns): the latest sinks were 125 entry-table registers behind gate copies, the
+# earliest 538 registers (banks 2 and others) below 2.766 ns, so lifting the early side moves
+# fewer paths than it would take to pull the gated side down. This stage's timing read 0.684 ns
+# where the own report read 0.651 ns.
+set eco_skew 0
+set eco_skew_target 0.55
+set eco_skew_buffer sg13g2_buf_8
+set eco_skew_stage 0.25
+if {[info exists ::env(ECO_SKEW)]} {
+  set eco_skew $::env(ECO_SKEW)
+}
 # A last round on the extracted result of the rounds before, with only driver buffers and hold
 # repair: repair design times the nets that it changes by wire load (EST-0027), so the slew and
 # capacitance misses of the rerouted nets show only once they are extracted (6 and 4 pins at slow
@@ -652,6 +671,154 @@ proc skew_launch_registers {round} {
   puts "eco round $round: $moved launch registers clocked earlier"
 }
 
+# The clock pins of rx_clk that the own clock report reads: registers but the clock gates, and
+# the macros' clock pins, each with its arrival at slow (the latest over the scenes)
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock rx_clk -clock_pins -edge_triggered] {
+    if {![string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks [list [get_property $pin arrival_max_rise] $pin]
+    }
+  }
+  foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+    foreach pin [get_pins -quiet -hierarchical */$name] {
+      lappend sinks [list [get_property $pin arrival_max_rise] $pin]
+    }
+  }
+  lsort -real -index 0 $sinks
+}
+
+proc clock_skew {} {
+  set sinks [clock_sinks]
+  expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}
+}
+
+# One buffer stage in front of the clock pins of the early registers (see eco_skew above)
+# A register is lifted only where every path that it launches to a register or macro keeps
+# eco_skew_stage of setup slack beyond the margin; the transmit registers, whose net also clocks
+# the tx_clk pad, stay.
+proc lift_early_sinks {round} {
+  set sinks [clock_sinks]
+  set latest [lindex $sinks end 0]
+  set floor [expr {$latest - $::eco_skew_target}]
+  set early {}
+  foreach item $sinks {
+    lassign $item arrival pin
+    if {$arrival >= $floor} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]
+        || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set skip 0
+    foreach pattern $::transmit_registers {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      lappend early $pin
+    }
+  }
+  set stages {}
+  set held 0
+  foreach pin $early {
+    set room 1e9
+    foreach path_end [find_timing_paths -path_delay max -from $pin -to [all_registers -data_pins] \
+                        -group_path_count 1] {
+      set room [expr {min($room, [get_property $path_end slack] - $::eco_setup_margin)}]
+    }
+    if {$room < $::eco_skew_stage} {
+      incr held
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set stages [[$iterm getNet] getName] $iterm 1
+  }
+  set added 0
+  dict for {net_name pins} $stages {
+    set net [$::block findNet $net_name]
+    lassign [center_of [dict keys $pins]] x y
+    add_buffer $net [dict keys $pins] $::eco_skew_buffer $x $y skew_stage
+    incr added [dict size $pins]
+  }
+  puts [format "eco round %d: latest sink %.3f ns, %d registers below %.3f ns, %d lifted by a stage on %d nets, %d held by their setup room" \
+    $round $latest [llength $early] $floor $added [dict size $stages] $held]
+}
+
+# Macro inputs that need hold delay get a buffer of their own where their net also feeds logic
+# Hold repair delays a net at a pin that carries the hold miss: where a macro's data input hangs
+# on the same buffer as logic, the delay lands in front of both. On the ECO of b096fe5 a delay
+# cell (0.62 ns) sat between a word register and the buffer that fed three buffer macros' data
+# inputs and the vote unit's multiplier, and that multiplier's path missed setup by 0.239 ns.
+# The macro pins of each such net move, macro by macro, behind a new buffer beside them, and the
+# antenna diodes within reach of them follow, so that hold repair can delay them alone.
+proc split_macro_hold_loads {round} {
+  set macro_pins {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ni [list $::bank_master $::buffer_master]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [get_property $pin is_clock]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $::eco_hold_margin} {
+        dict lappend macro_pins [$net getName] $iterm
+      }
+    }
+  }
+  set added 0
+  set nets 0
+  dict for {name pins} $macro_pins {
+    set net [$::block findNet $name]
+    set logic {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq $::antenna_diode} {
+        lappend diodes $iterm
+      } elseif {[$master getType] ne "BLOCK"} {
+        lappend logic $iterm
+      }
+    }
+    if {[llength $logic] == 0} {
+      continue
+    }
+    incr nets
+    # Every macro input of the net moves, held or not, macro by macro
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        dict lappend groups [[$iterm getInst] getName] $iterm
+      }
+    }
+    dict for {macro group} $groups {
+      lassign [center_of $group] x y
+      foreach iterm $diodes {
+        lassign [$iterm getAvgXY] found dx dy
+        if {abs($dx - $x) + abs($dy - $y) < $::eco_macro_diode_reach * [$::block getDbUnitsPerMicron]} {
+          lappend group $iterm
+        }
+      }
+      add_buffer $net $group $::eco_macro_buffer $x $y macro_stage
+      incr added
+    }
+  }
+  puts "eco round $round: [dict size $macro_pins] nets with macro inputs short of hold margin, $nets of them also feed logic, $added macro buffers added"
+}
+
 # The full repair of a round: the test clock's balance, clock drivers, repair design, driver
 # buffers, useful skew, setup repair and hold repair
 proc full_repair {round} {
@@ -707,6 +874,7 @@ proc full_repair {round} {
   skew_capture_registers $round
   skew_launch_registers $round
   repair_timing -setup -setup_margin $::eco_setup_margin
+  split_macro_hold_loads $round
   unset_dont_use sg13g2_dlygate*
   repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
   set_dont_use $::eco_dont_use
@@ -743,6 +911,11 @@ proc eco_round {round {kind full}} {
 
   if {$kind eq "polish"} {
     buffer_weak_drivers $round
+    unset_dont_use sg13g2_dlygate*
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
+    set_dont_use $::eco_dont_use
+  } elseif {$kind eq "skew"} {
+    lift_early_sinks $round
     unset_dont_use sg13g2_dlygate*
     repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
     set_dont_use $::eco_dont_use
@@ -850,15 +1023,24 @@ puts "eco: $best open items on the routed database, worst setup slack $best_setu
 
 # The database in memory, with its extraction read: a dropped round leaves none
 set memory_db $build/route.odb
-for {set round 1} {$round <= $eco_rounds + $eco_polish && $best > 0} {incr round} {
-  set kind full
-  if {$round > $eco_rounds} {
-    # The polish round starts from the kept database alone
+set best_skew [clock_skew]
+puts "eco: clock skew at slow [format %.3f $best_skew] ns on the routed database"
+set kinds [concat [lrepeat $eco_rounds full] [lrepeat $eco_polish polish] [lrepeat $eco_skew skew]]
+for {set round 1} {$round <= [llength $kinds]} {incr round} {
+  set kind [lindex $kinds [expr {$round - 1}]]
+  # Repair rounds stop once nothing is open; a skew round runs while the skew is over its target
+  if {$kind ne "skew" && $best == 0} {
+    continue
+  }
+  if {$kind eq "skew" && $best_skew <= $eco_skew_target} {
+    break
+  }
+  if {$kind ne "full"} {
+    # A polish or skew round starts from the kept database alone
     if {$memory_db ne $best_db} {
-      puts "eco: no polish round, since the database in memory is not the kept one"
+      puts "eco: no $kind round, since the database in memory is not the kept one"
       break
     }
-    set kind polish
   }
   set memory_db {}
   puts "eco round $round: $kind"
@@ -875,12 +1057,16 @@ for {set round 1} {$round <= $eco_rounds + $eco_polish && $best > 0} {incr round
   set remaining [open_violations]
   set setup [worst_setup]
   set antennas [check_antennas]
-  puts "eco round $round: $remaining open items, worst setup slack $setup ns, $antennas antenna nets"
+  set skew [clock_skew]
+  puts "eco round $round: $remaining open items, worst setup slack $setup ns, $antennas antenna nets, clock skew [format %.3f $skew] ns"
   # A round is kept only if it leaves fewer open items, no worse setup and no antenna miss: the
   # trial of 254fec7 kept a second round by its count of items alone, at -5.94 ns of setup.
-  if {$remaining <= $best && $setup >= $best_setup - 0.01 && $antennas == 0} {
+  # A skew round must also lower the skew.
+  if {$remaining <= $best && $setup >= $best_setup - 0.01 && $antennas == 0
+      && ($kind ne "skew" || $skew < $best_skew)} {
     set best $remaining
     set best_setup $setup
+    set best_skew $skew
     set best_db $build/eco_$round.odb
   }
 }
