@@ -60,7 +60,10 @@ set eco_macro_diode_reach 20.0
 set eco_skew 0
 set eco_skew_target 0.55
 set eco_skew_buffer sg13g2_buf_8
-set eco_skew_stage 0.25
+set eco_skew_stage 0.20
+# The lift of one stage: on the trial of the skew round on the ECO of b096fe5, one sg13g2_buf_8
+# stage moved the earliest registers from 2.80 to about 2.90 ns
+set eco_skew_step 0.10
 if {[info exists ::env(ECO_SKEW)]} {
   set eco_skew $::env(ECO_SKEW)
 }
@@ -695,12 +698,13 @@ proc clock_skew {} {
 
 # One buffer stage in front of the clock pins of the early registers (see eco_skew above)
 # A register is lifted only where every path that it launches to a register or macro keeps
-# eco_skew_stage of setup slack beyond the margin; the transmit registers, whose net also clocks
-# the tx_clk pad, stay.
+# eco_skew_stage of setup slack beyond the margin for each stage; the tx_clk pad moves with the
+# transmit registers, whose net it shares, so that the forwarded clock keeps its place.
 proc lift_early_sinks {round} {
   set sinks [clock_sinks]
   set latest [lindex $sinks end 0]
   set floor [expr {$latest - $::eco_skew_target}]
+  set pad_iterm [[$::block findInst $::transmit_clock_pad] findITerm c2p]
   set early {}
   foreach item $sinks {
     lassign $item arrival pin
@@ -708,23 +712,17 @@ proc lift_early_sinks {round} {
       break
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]
-        || [[$iterm getMTerm] getName] ne "CLK"} {
-      continue
-    }
-    set skip 0
-    foreach pattern $::transmit_registers {
-      if {[string match $pattern [[$iterm getInst] getName]]} {
-        set skip 1
-      }
-    }
-    if {!$skip} {
-      lappend early $pin
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isSequential]
+        && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend early [list $arrival $pin $iterm]
     }
   }
-  set stages {}
+  # Per clock net: the registers with room for a stage, the latest arrival among them, and the
+  # least room among them
+  set nets {}
   set held 0
-  foreach pin $early {
+  foreach item $early {
+    lassign $item arrival pin iterm
     set room 1e9
     foreach path_end [find_timing_paths -path_delay max -from $pin -to [all_registers -data_pins] \
                         -group_path_count 1] {
@@ -734,18 +732,37 @@ proc lift_early_sinks {round} {
       incr held
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    dict set stages [[$iterm getNet] getName] $iterm 1
+    set name [[$iterm getNet] getName]
+    if {![dict exists $nets $name]} {
+      dict set nets $name [list {} $arrival $room]
+    }
+    lassign [dict get $nets $name] pins net_arrival net_room
+    dict set nets $name [list [concat $pins [list $iterm]] [expr {max($net_arrival, $arrival)}] \
+      [expr {min($net_room, $room)}]]
   }
   set added 0
-  dict for {net_name pins} $stages {
-    set net [$::block findNet $net_name]
-    lassign [center_of [dict keys $pins]] x y
-    add_buffer $net [dict keys $pins] $::eco_skew_buffer $x $y skew_stage
-    incr added [dict size $pins]
+  set lifted 0
+  set doubled 0
+  dict for {name item} $nets {
+    lassign $item pins arrival room
+    set net [$::block findNet $name]
+    # The transmit registers' net also clocks the tx_clk pad: the pad moves with them
+    if {[$pad_iterm getNet] eq $net} {
+      lappend pins $pad_iterm
+    }
+    # Two stages where one (about eco_skew_step) leaves the net's latest register below the floor
+    set count [expr {$floor - $arrival > $::eco_skew_step && $room >= 2 * $::eco_skew_stage ? 2 : 1}]
+    lassign [center_of $pins] x y
+    set buffer [add_buffer $net $pins $::eco_skew_buffer $x $y skew_stage]
+    if {$count == 2} {
+      add_buffer $net [list [$buffer findITerm A]] $::eco_skew_buffer $x $y skew_stage
+      incr doubled
+    }
+    incr added $count
+    incr lifted [llength $pins]
   }
-  puts [format "eco round %d: latest sink %.3f ns, %d registers below %.3f ns, %d lifted by a stage on %d nets, %d held by their setup room" \
-    $round $latest [llength $early] $floor $added [dict size $stages] $held]
+  puts [format "eco round %d: latest sink %.3f ns, %d registers below %.3f ns, %d pins lifted on %d nets (%d by two stages), %d buffers, %d registers held by their setup room" \
+    $round $latest [llength $early] $floor $lifted [dict size $nets] $doubled $added $held]
 }
 
 # Macro inputs that need hold delay get a buffer of their own where their net also feeds logic
