@@ -698,13 +698,14 @@ proc clock_skew {} {
 
 # One buffer stage in front of the clock pins of the early registers (see eco_skew above)
 # A register is lifted only where every path that it launches to a register or macro keeps
-# eco_skew_stage of setup slack beyond the margin for each stage; the tx_clk pad moves with the
-# transmit registers, whose net it shares, so that the forwarded clock keeps its place.
+# eco_skew_stage of setup slack beyond the margin for each stage. The transmit registers stay:
+# their net also clocks the tx_clk pad, whose port carries the generated tx_clk, and a trial that
+# moved the pad with them behind a new stage stopped OpenSTA in hold repair (an assertion in
+# RequiredVisitor, signal 6).
 proc lift_early_sinks {round} {
   set sinks [clock_sinks]
   set latest [lindex $sinks end 0]
   set floor [expr {$latest - $::eco_skew_target}]
-  set pad_iterm [[$::block findInst $::transmit_clock_pad] findITerm c2p]
   set early {}
   foreach item $sinks {
     lassign $item arrival pin
@@ -712,8 +713,17 @@ proc lift_early_sinks {round} {
       break
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isSequential]
-        && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]
+        || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set transmit 0
+    foreach pattern $::transmit_registers {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        set transmit 1
+      }
+    }
+    if {!$transmit} {
       lappend early [list $arrival $pin $iterm]
     }
   }
@@ -746,10 +756,6 @@ proc lift_early_sinks {round} {
   dict for {name item} $nets {
     lassign $item pins arrival room
     set net [$::block findNet $name]
-    # The transmit registers' net also clocks the tx_clk pad: the pad moves with them
-    if {[$pad_iterm getNet] eq $net} {
-      lappend pins $pad_iterm
-    }
     # Two stages where one (about eco_skew_step) leaves the net's latest register below the floor
     set count [expr {$floor - $arrival > $::eco_skew_step && $room >= 2 * $::eco_skew_stage ? 2 : 1}]
     lassign [center_of $pins] x y
