@@ -56,14 +56,16 @@ set eco_macro_diode_reach 20.0
 # (limit 0.6 ns): the latest sinks were 125 entry-table registers behind gate copies, the
 # earliest 538 registers (banks 2 and others) below 2.766 ns, so lifting the early side moves
 # fewer paths than it would take to pull the gated side down. This stage's timing read 0.684 ns
-# where the own report read 0.651 ns.
+# where the own report read 0.651 ns. Trials on the final database of that ECO
+# (runs/flow_11_eco_steps.rst): this form took the own report's skew in func to 0.602 ns with
+# setup unchanged; a form that also moved the tx_clk pad with the transmit registers stopped
+# OpenSTA in hold repair, and one with a second stage where one fell short and 0.2 ns of room
+# read 0.649 ns and -0.40 ns of setup, so that the stage dropped that round. The round is off
+# until a full pass has judged it.
 set eco_skew 0
 set eco_skew_target 0.55
 set eco_skew_buffer sg13g2_buf_8
-set eco_skew_stage 0.20
-# The lift of one stage: on the trial of the skew round on the ECO of b096fe5, one sg13g2_buf_8
-# stage moved the earliest registers from 2.80 to about 2.90 ns
-set eco_skew_step 0.10
+set eco_skew_stage 0.25
 if {[info exists ::env(ECO_SKEW)]} {
   set eco_skew $::env(ECO_SKEW)
 }
@@ -698,10 +700,8 @@ proc clock_skew {} {
 
 # One buffer stage in front of the clock pins of the early registers (see eco_skew above)
 # A register is lifted only where every path that it launches to a register or macro keeps
-# eco_skew_stage of setup slack beyond the margin for each stage. The transmit registers stay:
-# their net also clocks the tx_clk pad, whose port carries the generated tx_clk, and a trial that
-# moved the pad with them behind a new stage stopped OpenSTA in hold repair (an assertion in
-# RequiredVisitor, signal 6).
+# eco_skew_stage of setup slack beyond the margin; the transmit registers, whose net also clocks
+# the tx_clk pad, stay.
 proc lift_early_sinks {round} {
   set sinks [clock_sinks]
   set latest [lindex $sinks end 0]
@@ -717,22 +717,19 @@ proc lift_early_sinks {round} {
         || [[$iterm getMTerm] getName] ne "CLK"} {
       continue
     }
-    set transmit 0
+    set skip 0
     foreach pattern $::transmit_registers {
       if {[string match $pattern [[$iterm getInst] getName]]} {
-        set transmit 1
+        set skip 1
       }
     }
-    if {!$transmit} {
-      lappend early [list $arrival $pin $iterm]
+    if {!$skip} {
+      lappend early $pin
     }
   }
-  # Per clock net: the registers with room for a stage, the latest arrival among them, and the
-  # least room among them
-  set nets {}
+  set stages {}
   set held 0
-  foreach item $early {
-    lassign $item arrival pin iterm
+  foreach pin $early {
     set room 1e9
     foreach path_end [find_timing_paths -path_delay max -from $pin -to [all_registers -data_pins] \
                         -group_path_count 1] {
@@ -742,33 +739,18 @@ proc lift_early_sinks {round} {
       incr held
       continue
     }
-    set name [[$iterm getNet] getName]
-    if {![dict exists $nets $name]} {
-      dict set nets $name [list {} $arrival $room]
-    }
-    lassign [dict get $nets $name] pins net_arrival net_room
-    dict set nets $name [list [concat $pins [list $iterm]] [expr {max($net_arrival, $arrival)}] \
-      [expr {min($net_room, $room)}]]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set stages [[$iterm getNet] getName] $iterm 1
   }
   set added 0
-  set lifted 0
-  set doubled 0
-  dict for {name item} $nets {
-    lassign $item pins arrival room
-    set net [$::block findNet $name]
-    # Two stages where one (about eco_skew_step) leaves the net's latest register below the floor
-    set count [expr {$floor - $arrival > $::eco_skew_step && $room >= 2 * $::eco_skew_stage ? 2 : 1}]
-    lassign [center_of $pins] x y
-    set buffer [add_buffer $net $pins $::eco_skew_buffer $x $y skew_stage]
-    if {$count == 2} {
-      add_buffer $net [list [$buffer findITerm A]] $::eco_skew_buffer $x $y skew_stage
-      incr doubled
-    }
-    incr added $count
-    incr lifted [llength $pins]
+  dict for {net_name pins} $stages {
+    set net [$::block findNet $net_name]
+    lassign [center_of [dict keys $pins]] x y
+    add_buffer $net [dict keys $pins] $::eco_skew_buffer $x $y skew_stage
+    incr added [dict size $pins]
   }
-  puts [format "eco round %d: latest sink %.3f ns, %d registers below %.3f ns, %d pins lifted on %d nets (%d by two stages), %d buffers, %d registers held by their setup room" \
-    $round $latest [llength $early] $floor $lifted [dict size $nets] $doubled $added $held]
+  puts [format "eco round %d: latest sink %.3f ns, %d registers below %.3f ns, %d lifted by a stage on %d nets, %d held by their setup room" \
+    $round $latest [llength $early] $floor $added [dict size $stages] $held]
 }
 
 # Macro inputs that need hold delay get a buffer of their own where their net also feeds logic
