@@ -45,6 +45,16 @@ set eco_launch_skew 0.40
 # (an sg13g2_buf_8 stage with its wire took 0.22 to 0.24 ns in a trial on the ECO of 6913c1a)
 set eco_capture_stage 0.25
 set eco_capture_buffer sg13g2_buf_8
+# An upsizing round after the full rounds: every buffer of the weakest sizes on a failing setup
+# path at slow, and every other cell there whose output slew is over eco_upsize_slew, takes the
+# next size up (buffers sg13g2_buf_4). The fifth pass's kept ECO round left the corridor's
+# step_1_q registers at -0.45 ns behind a chain of six sg13g2_buf_1 from the placement stage's
+# fanout tree (0.61 to 1.12 ns each), which setup repair on extracted nets did not resize.
+set eco_upsize 1
+set eco_upsize_slew 0.3
+if {[info exists ::env(ECO_UPSIZE)]} {
+  set eco_upsize $::env(ECO_UPSIZE)
+}
 # Buffer in front of a macro's hold-short inputs on a net shared with logic, and how far from the
 # macro's pins, in um, an antenna diode on that net goes with them
 set eco_macro_buffer sg13g2_buf_4
@@ -753,6 +763,48 @@ proc lift_early_sinks {round} {
     $round $latest [llength $early] $floor $added [dict size $stages] $held]
 }
 
+# The next size up for the cells on the failing setup paths (see eco_upsize above)
+proc upsize_path_cells {round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+              -slack_max 0]
+  set chosen {}
+  foreach path_end $ends {
+    set path [$path_end path]
+    foreach pin [$path pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+        dict set chosen [$inst getName] sg13g2_buf_4
+        continue
+      }
+      if {![regexp {^(.*)_([12])$} $master -> base size]} {
+        continue
+      }
+      if {[get_property $pin slew_max] <= $::eco_upsize_slew} {
+        continue
+      }
+      set bigger ${base}_[expr {2 * $size}]
+      if {[[ord::get_db] findMaster $bigger] ne "NULL" && $bigger ni $::eco_dont_use} {
+        dict set chosen [$inst getName] $bigger
+      }
+    }
+  }
+  dict for {name master} $chosen {
+    replace_cell $name $master
+  }
+  puts "eco round $round: [llength $ends] failing endpoints, [dict size $chosen] cells on their paths upsized"
+}
+
 # Macro inputs that need hold delay get a buffer of their own where their net also feeds logic
 # Hold repair delays a net at a pin that carries the hold miss: where a macro's data input hangs
 # on the same buffer as logic, the delay lands in front of both. On the ECO of b096fe5 a delay
@@ -919,6 +971,12 @@ proc eco_round {round {kind full}} {
     unset_dont_use sg13g2_dlygate*
     repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
     set_dont_use $::eco_dont_use
+  } elseif {$kind eq "upsize"} {
+    upsize_path_cells $round
+    repair_timing -setup -setup_margin $::eco_setup_margin
+    unset_dont_use sg13g2_dlygate*
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
+    set_dont_use $::eco_dont_use
   } elseif {$kind eq "skew"} {
     lift_early_sinks $round
     unset_dont_use sg13g2_dlygate*
@@ -1030,7 +1088,8 @@ puts "eco: $best open items on the routed database, worst setup slack $best_setu
 set memory_db $build/route.odb
 set best_skew [clock_skew]
 puts "eco: clock skew at slow [format %.3f $best_skew] ns on the routed database"
-set kinds [concat [lrepeat $eco_rounds full] [lrepeat $eco_polish polish] [lrepeat $eco_skew skew]]
+set kinds [concat [lrepeat $eco_rounds full] [lrepeat $eco_upsize upsize] [lrepeat $eco_polish polish] \
+             [lrepeat $eco_skew skew]]
 for {set round 1} {$round <= [llength $kinds]} {incr round} {
   set kind [lindex $kinds [expr {$round - 1}]]
   # Repair rounds stop once nothing is open; a skew round runs while the skew is over its target
@@ -1041,7 +1100,7 @@ for {set round 1} {$round <= [llength $kinds]} {incr round} {
     break
   }
   if {$kind ne "full"} {
-    # A polish or skew round starts from the kept database alone
+    # An upsizing, polish or skew round starts from the kept database alone
     if {$memory_db ne $best_db} {
       puts "eco: no $kind round, since the database in memory is not the kept one"
       break
