@@ -3,7 +3,8 @@ Flow runs
 
 Every run below uses the RTL of commit ``c21f42a`` and the flow of commit ``4564a1a`` with
 the timing-closure stages added on top (``flow/resize.tcl`` to ``flow/views.tcl``), except the
-last three, which use the RTL with the corridor filter's stage 4 (commit ``85de1a8``). Timing
+last runs, which use the RTL with the corridor filter's stage 4 (commit ``85de1a8``), and from
+the fifth full pass its match registers (commit ``f738e53``). Timing
 is at slow in ``func`` (``bist`` gives the same figures) unless a corner is named. Setup and
 hold before routing use placement or global-route estimates, after routing the flow's own
 extraction. Area is the placed cell and macro area over the core.
@@ -218,6 +219,33 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 
      - signoff_5_eco_rerun
+   * - skew round alone on the ECO of b096fe5, trial (d237bb6's ECO script)
+     - ECO
+     - -0.33 (ECO)
+     - -0.77 (ECO)
+     - +0.08 (ECO, fast)
+     - 
+     - 0
+     - 
+     - flow_11_eco_steps
+   * - skew round with two stages and 0.2 ns of room, trial (6edb47d), dropped
+     - ECO
+     - -0.40 (ECO)
+     - -0.84 (ECO)
+     - +0.07 (ECO, fast)
+     - 
+     - 0
+     - 
+     - flow_11_eco_steps
+   * - clean checkout of f738e53 (ECO script of d237bb6), fifth full pass
+     - sign-off
+     - -0.448 (sign-off)
+     - -2.262 (sign-off)
+     - +0.008 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_6_clean_checkout
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the
