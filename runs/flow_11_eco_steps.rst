@@ -94,3 +94,30 @@ Commit ``a9e95a4`` returns the round to the form of ``d237bb6``. The round stays
 (``eco_skew 0``) until a full pass has judged it; on its own it would leave the skew at the own
 report's limit, since the transmit registers stay where they are. It does not reach the skew in
 ``shift``, where the SPI output register's active edge is the slower fall of ``rx_clk``.
+
+Trial of the upsizing round
+---------------------------
+
+The fifth pass's ECO kept round 1 at -0.45 ns, with the corridor's ``step_1_q`` paths behind six
+``sg13g2_buf_1`` of the placement stage's fanout tree (``runs/signoff_6_clean_checkout.rst``).
+Commit ``18fec14`` adds an upsizing round after the full round: on the failing setup paths at
+slow, ``sg13g2_buf_1`` and ``_2`` become ``sg13g2_buf_4``, and other cells over 0.3 ns of
+output slew take the next size; setup and hold repair follow. It ran alone
+(``ECO_ROUNDS=0 ECO_POLISH=0 ECO_UPSIZE=1``) on the fifth pass's final database, in about 45
+minutes:
+
+==============================  ==================  ==================
+                                before              after the round
+==============================  ==================  ==================
+open items (ECO's count)        12                  15
+setup WNS / TNS at slow         -0.45 / -2.28 ns    -0.16 / -0.90 ns
+hold WNS at slow / fast         +0.06 / +0.01 ns    +0.15 / +0.04 ns
+skew, ECO's timing              0.574 ns            0.606 ns
+==============================  ==================  ==================
+
+It upsized 18 cells on the paths of 44 failing endpoints and rerouted 97 nets with 0 router
+markers and 0 antenna nets. Setup improved by 0.29 ns, but the larger input pins put three more
+nets over their slew or capacitance limits, so the count of open items rose from 12 to 15 and
+the stage's rule (fewer or equal open items, setup no worse, no antenna miss) dropped the round.
+No sign-off run judged it. The round is on in ``flow/eco.tcl``; with that rule, a clean
+checkout keeps its result only where it adds no open item.

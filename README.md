@@ -86,8 +86,11 @@ row's fanout tree of six `sg13g2_buf_1`), and the ECO's polish round, which
 buffers the drivers over their limits, lost 0.17 ns of setup and was dropped
 by the stage's rule, so setup and the electrical count got worse. After this
 run, commit 18fec14 adds an upsizing round to the ECO (the weak buffers and
-slow cells on failing paths take the next size); it has not yet been through a
-full pass.
+slow cells on failing paths take the next size). Run alone on this pass's final
+database it took setup from -0.45 to -0.16 ns in the ECO's timing but put three
+more nets over their slew or capacitance limits, so the stage's rule dropped it
+([runs/flow_11_eco_steps.rst](runs/flow_11_eco_steps.rst)); no sign-off run
+has judged it.
 
 The table below gives the fifth pass's figures; `runs/signoff.csv` is from its
 sign-off run.
@@ -140,8 +143,10 @@ Closed: everything in the table marked met. Open: the rows marked open.
   registers miss by up to 0.165 ns from the count registers. The keep register
   and the vote unit's azimuth registers, the worst of the run before, meet with
   the corridor's match registers (f738e53) and the macro inputs' own buffers
-  (d237bb6). The ECO's upsizing round (18fec14), aimed at the first group, has
-  not been through a full pass.
+  (d237bb6). The ECO's upsizing round (18fec14), aimed at the first group, took
+  the ECO's setup to -0.16 ns in a trial on this pass's final database, and the
+  stage dropped it for three more slew and capacitance items; making the
+  round's buffers and the electrical repair meet together is open.
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): on the fifth pass the routed database read
   -2.04 ns in the ECO's timing where global routing had read -0.30 ns, so the
@@ -207,7 +212,7 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit ca9c526 with an empty HOME it passed in 261 seconds on 15 cores.
+placed database. In a fresh clone of commit 96e1787 with an empty HOME it passed (7 of 7 steps) in 269 seconds on 15 cores.
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
