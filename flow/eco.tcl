@@ -974,6 +974,8 @@ proc eco_round {round {kind full}} {
   } elseif {$kind eq "upsize"} {
     upsize_path_cells $round
     repair_timing -setup -setup_margin $::eco_setup_margin
+    # The larger input pins put nets over their limits (three more on the trial of 18fec14)
+    buffer_weak_drivers $round
     unset_dont_use sg13g2_dlygate*
     repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
     set_dont_use $::eco_dont_use
