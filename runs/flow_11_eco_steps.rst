@@ -119,5 +119,22 @@ It upsized 18 cells on the paths of 44 failing endpoints and rerouted 97 nets wi
 markers and 0 antenna nets. Setup improved by 0.29 ns, but the larger input pins put three more
 nets over their slew or capacitance limits, so the count of open items rose from 12 to 15 and
 the stage's rule (fewer or equal open items, setup no worse, no antenna miss) dropped the round.
-No sign-off run judged it. The round is on in ``flow/eco.tcl``; with that rule, a clean
-checkout keeps its result only where it adds no open item.
+No sign-off run judged it.
+
+Commit ``4aa5010`` puts the driver buffers of the polish round (nets over their limits or over
+2.0 ns of slew) into the upsizing round, after its setup repair. Run alone the same way on the
+same database, in about 50 minutes:
+
+==============================  ==================  ==================
+                                before              after the round
+==============================  ==================  ==================
+open items (ECO's count)        12                  10
+setup WNS / TNS at slow         -0.45 / -2.28 ns    -0.15 / -1.02 ns
+hold WNS at slow / fast         +0.06 / +0.01 ns    +0.08 / +0.04 ns
+skew, ECO's timing              0.574 ns            0.599 ns
+==============================  ==================  ==================
+
+It upsized the same 18 cells, put driver buffers on 20 nets (2 moved, 18 added), rerouted 139
+nets with 0 router markers and 0 antenna nets, and the stage kept it. The round is on in
+``flow/eco.tcl`` after the full round and before the polish round, so a clean checkout runs it
+in the place where this trial ran it; the trial ran without the polish round after it.

@@ -88,9 +88,11 @@ by the stage's rule, so setup and the electrical count got worse. After this
 run, commit 18fec14 adds an upsizing round to the ECO (the weak buffers and
 slow cells on failing paths take the next size). Run alone on this pass's final
 database it took setup from -0.45 to -0.16 ns in the ECO's timing but put three
-more nets over their slew or capacitance limits, so the stage's rule dropped it
-([runs/flow_11_eco_steps.rst](runs/flow_11_eco_steps.rst)); no sign-off run
-has judged it.
+more nets over their slew or capacitance limits, so the stage's rule dropped it;
+with the polish round's driver buffers inside it (commit 4aa5010) the same trial
+gave -0.15 ns and 10 open items against 12, and the stage kept it
+([runs/flow_11_eco_steps.rst](runs/flow_11_eco_steps.rst)). No sign-off run
+has judged that result yet.
 
 The table below gives the fifth pass's figures; `runs/signoff.csv` is from its
 sign-off run.
@@ -143,10 +145,10 @@ Closed: everything in the table marked met. Open: the rows marked open.
   registers miss by up to 0.165 ns from the count registers. The keep register
   and the vote unit's azimuth registers, the worst of the run before, meet with
   the corridor's match registers (f738e53) and the macro inputs' own buffers
-  (d237bb6). The ECO's upsizing round (18fec14), aimed at the first group, took
-  the ECO's setup to -0.16 ns in a trial on this pass's final database, and the
-  stage dropped it for three more slew and capacitance items; making the
-  round's buffers and the electrical repair meet together is open.
+  (d237bb6). The ECO's upsizing round, aimed at the first group, took the
+  ECO's setup to -0.15 ns in a trial on this pass's final database (commit
+  4aa5010, with driver buffers inside it), not to zero: the geometry
+  multiplexer's path stays about 0.15 ns long after its buffers are sized.
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): on the fifth pass the routed database read
   -2.04 ns in the ECO's timing where global routing had read -0.30 ns, so the
