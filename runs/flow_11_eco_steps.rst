@@ -135,6 +135,10 @@ skew, ECO's timing              0.574 ns            0.599 ns
 ==============================  ==================  ==================
 
 It upsized the same 18 cells, put driver buffers on 20 nets (2 moved, 18 added), rerouted 139
-nets with 0 router markers and 0 antenna nets, and the stage kept it. The round is on in
+nets with 0 router markers and 0 antenna nets, and the stage kept it. Read in a diagnostic
+session at slow in ``func`` on its extraction, the corridor's ``step_1_q`` and
+``threshold_1_q`` paths then meet, and the 16 failing endpoints are ``track_status[16..31]``
+from ``u_core.u_peak.count_first_reg`` (-0.150 ns), through an ``sg13g2_a21oi_2`` on 0.31 pF
+(1.56 ns, 2.04 ns of slew), with the capture clock 0.40 ns earlier than the launch clock. The round is on in
 ``flow/eco.tcl`` after the full round and before the polish round, so a clean checkout runs it
 in the place where this trial ran it; the trial ran without the polish round after it.

@@ -147,8 +147,11 @@ Closed: everything in the table marked met. Open: the rows marked open.
   the corridor's match registers (f738e53) and the macro inputs' own buffers
   (d237bb6). The ECO's upsizing round, aimed at the first group, took the
   ECO's setup to -0.15 ns in a trial on this pass's final database (commit
-  4aa5010, with driver buffers inside it), not to zero: the geometry
-  multiplexer's path stays about 0.15 ns long after its buffers are sized.
+  4aa5010, with driver buffers inside it): there the corridor's paths meet, and
+  16 `track_status` registers miss by up to 0.150 ns from
+  `u_core.u_peak.count_first_reg`, through an `sg13g2_a21oi_2` on 0.31 pF
+  (1.56 ns, 2.04 ns of slew) and with their clock 0.40 ns earlier than the
+  launch register's.
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): on the fifth pass the routed database read
   -2.04 ns in the ECO's timing where global routing had read -0.30 ns, so the
