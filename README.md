@@ -94,8 +94,17 @@ gave -0.15 ns and 10 open items against 12, and the stage kept it
 ([runs/flow_11_eco_steps.rst](runs/flow_11_eco_steps.rst)). No sign-off run
 has judged that result yet.
 
-The table below gives the fifth pass's figures; `runs/signoff.csv` is from its
-sign-off run.
+**Latest figures.** The fifth pass's final database with that upsizing round
+(commit 4aa5010, run alone, without the polish round that a clean checkout runs
+after it), judged by the whole sign-off command and the own checks
+([runs/signoff_7_upsize_trial.rst](runs/signoff_7_upsize_trial.rst)), gives
+`SIGNOFF OPEN htt (not signed off): 26 passed; open: slack, electrical`: setup
+-0.150 ns at slow on 16 endpoints (the peak finder's `track_status` registers
+alone), hold met (+0.042 ns at fast), slew and capacitance 4 and 4 pins at slow
+and none at typical or fast, DRC, LVS, routing, antennas, power (218.4 mW) and
+drop (VDD 1.527%) passing, and the own skew at slow 0.571 ns in `func` and
+0.628 ns in `shift`. The table below gives the fifth pass's figures with these
+beside them; `runs/signoff.csv` is from the fifth pass's sign-off run.
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
@@ -110,12 +119,12 @@ Closed: everything in the table marked met. Open: the rows marked open.
 | Equivalence, RTL match, structure, crossings | pass | pass | f738e53, fifth full pass | met |
 | Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | f738e53, fifth full pass | met |
 | Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | f738e53, fifth full pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | -0.448 ns at slow in `func` and `bist` (22 endpoints, 2.262 ns in all); `shift`, typical and fast met. ECO rerun of b096fe5 on the fourth pass: -0.332 ns, 5 endpoints; fourth full pass (cc0d983): -0.350 ns, 10 endpoints | f738e53, fifth full pass; b096fe5, fourth pass's routed database with its ECO; cc0d983, fourth full pass | open |
+| Setup, all modes and corners | >= 0 | -0.448 ns at slow in `func` and `bist` (22 endpoints, 2.262 ns in all); `shift`, typical and fast met. With the upsizing round: -0.150 ns, 16 endpoints, 1.034 ns in all. ECO rerun of b096fe5 on the fourth pass: -0.332 ns, 5 endpoints; fourth full pass (cc0d983): -0.350 ns, 10 endpoints | f738e53, fifth full pass; 4aa5010 upsizing round on the fifth pass's final database; b096fe5, fourth pass's routed database with its ECO; cc0d983, fourth full pass | open |
 | Hold, all modes and corners | >= 0 | met: +0.057 slow, +0.036 typical, +0.008 ns fast | f738e53, fifth full pass | met |
 | Clock-pin slew | <= 150 ps at typical | 83.9 ps, none over. f9959ed: 228 ps on 19 pins | f738e53, fifth full pass; f9959ed, clone build | met |
 | Port skew | within the window of the mean | 0.28 ns at slow in `func` (0.5 allowed), 0.34 of 1.2 ns in `shift` | f738e53, fifth full pass | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.152 / 0.546 ns, `shift` 3.229 / 0.624 ns; typical and fast within both. ECO rerun of b096fe5: 3.316 / 0.651 and 3.461 / 0.795 ns | f738e53, fifth full pass (`make signoff-checks`); b096fe5, fourth pass's routed database with its ECO | open (skew at slow in `shift`) |
-| Slew, capacitance, fanout | none over | at slow 2 slew and 7 capacitance pins (8 in `shift`); 2 capacitance pins at typical; 1 at fast; fanout met. ECO rerun of b096fe5: 5 and 3 at slow, 1 at typical | f738e53, fifth full pass; b096fe5, fourth pass's routed database with its ECO | open |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.152 / 0.546 ns, `shift` 3.229 / 0.624 ns; typical and fast within both. With the upsizing round: 3.157 / 0.571 and 3.214 / 0.628 ns. ECO rerun of b096fe5: 3.316 / 0.651 and 3.461 / 0.795 ns | f738e53, fifth full pass (`make signoff-checks`); 4aa5010 upsizing round on the fifth pass's final database; b096fe5, fourth pass's routed database with its ECO | open (skew at slow in `shift`) |
+| Slew, capacitance, fanout | none over | at slow 2 slew and 7 capacitance pins (8 in `shift`); 2 capacitance pins at typical; 1 at fast; fanout met. With the upsizing round: 4 and 4 at slow, none at typical or fast. ECO rerun of b096fe5: 5 and 3 at slow, 1 at typical | f738e53, fifth full pass; 4aa5010 upsizing round on the fifth pass's final database; b096fe5, fourth pass's routed database with its ECO | open |
 | Antennas | none | 0 nets | f738e53, fifth full pass | met |
 | Routing rules | none | 0 router violations, 0 opens of 43,785 nets, 0 shorts | f738e53, fifth full pass | met |
 | Virus power, typical | recorded | 218.4 mW; 221.2 mW on the fourth full pass; on the second full pass 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | f738e53, fifth full pass; cc0d983, fourth full pass; 34e0594, second full pass | recorded |
