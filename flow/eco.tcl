@@ -52,6 +52,12 @@ set eco_capture_buffer sg13g2_buf_8
 # fanout tree (0.61 to 1.12 ns each), which setup repair on extracted nets did not resize.
 set eco_upsize 1
 set eco_upsize_slew 0.3
+# In the same round an output on such a path whose slew is over eco_path_buffer_slew, in ns, gets
+# a driver buffer in front of its loads, unless its cell is a buffer. On the trial of that round
+# on the fifth pass's final database, setup at slow stayed at -0.150 ns through an sg13g2_a21oi_2
+# (the kit's largest) whose four loads sat 440 um away: 0.31 pF, 2.04 ns of slew, 1.56 ns of
+# delay, from u_core.u_peak.count_first_reg to track_status[16..31].
+set eco_path_buffer_slew 0.8
 if {[info exists ::env(ECO_UPSIZE)]} {
   set eco_upsize $::env(ECO_UPSIZE)
 }
@@ -244,8 +250,52 @@ proc fix_pin_access {masters} {
 # In shift the SPI domain's registers take rx_clk through the mux below the SPI tree. With the
 # mux's input on a leaf net they were the latest sinks of the tree (3.71 ns at slow against 3.07
 # for the rest), and the skew in shift was 1.09 ns against the limit of 0.6 ns. The input moves
-# to the ancestor net whose arrival, plus the delay from the mux's input to the SPI registers,
-# comes nearest the mean arrival of the other registers, among nets with room for one more load.
+# to the ancestor net, among nets with room for one more load, that best centres the SPI sinks
+# in the window of the other sinks: from the earliest SPI register to the falling-edge SPI output
+# register, which runs eco_falling_register_lead behind the latest SPI register. Centring the
+# latest SPI register on the mean of the others, as before, left the output register the latest
+# sink of the tree in shift at slow on the fifth full pass (3.229 ns, skew 0.624 ns), and
+# 3.214 ns on the trial of the upsizing round, where the other SPI registers sat at 2.829 to
+# 2.862 ns and the other sinks at 2.586 to 3.157 ns (own clock report, nominal delays).
+set eco_falling_register_lead 0.35
+
+# Where a clock pin's net comes from, up the tree's buffers: spi below the SPI clock mux, rx
+# elsewhere, inverted behind an inverter (the falling-edge register, allowed for by the lead)
+set clock_sources {}
+proc clock_source {net} {
+  set seen {}
+  set kind rx
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $::clock_sources $name]} {
+      set kind [dict get $::clock_sources $name]
+      break
+    }
+    lappend seen $name
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *u_spi_clock_mux* [$inst getName]]} {
+      set kind spi
+      break
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set kind inverted
+      break
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  foreach name $seen {
+    dict set ::clock_sources $name $kind
+  }
+  return $kind
+}
 proc balance_test_clock {} {
   set mux_input [get_pins -quiet *u_spi_clock_mux.u_cell/A1]
   if {[llength $mux_input] != 1} {
@@ -254,22 +304,48 @@ proc balance_test_clock {} {
   }
   set mux_iterm [sta::sta_to_db_pin $mux_input]
   set input_arrival [get_property $mux_input arrival_max_rise]
-  set spi_latest 0.0
-  set rx_sum 0.0
-  set rx_count 0
-  foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string match *u_spi.* [get_full_name $pin]]} {
-      set spi_latest [expr {max($spi_latest, $arrival)}]
-    } else {
-      set rx_sum [expr {$rx_sum + $arrival}]
-      incr rx_count
+  set spi_earliest {}
+  set spi_latest {}
+  set rx_earliest {}
+  set rx_latest {}
+  # Every register clock pin of every mode (the SPI registers take rx_clk in shift alone), but
+  # the clock gates', in order of arrival
+  set sinks {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks [list [get_property $pin arrival_max_rise] $pin]
     }
   }
-  set below [expr {$spi_latest - $input_arrival}]
-  set target [expr {$rx_sum / $rx_count - $below}]
-  puts [format "eco: SPI clock mux input at %.3f ns, SPI registers %.3f ns below it, target %.3f ns" \
-    $input_arrival $below $target]
+  foreach item [lsort -real -index 0 $sinks] {
+    lassign $item arrival pin
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    switch [clock_source [$iterm getNet]] {
+      spi {
+        if {$spi_earliest eq {}} {
+          set spi_earliest $arrival
+        }
+        set spi_latest $arrival
+      }
+      rx {
+        if {$rx_earliest eq {}} {
+          set rx_earliest $arrival
+        }
+        set rx_latest $arrival
+      }
+    }
+  }
+  if {$spi_earliest eq {} || $rx_earliest eq {}} {
+    puts "ERROR: no SPI or no other register on rx_clk"
+    exit 1
+  }
+  set below [expr {$spi_earliest - $input_arrival}]
+  set span [expr {$spi_latest - $spi_earliest + $::eco_falling_register_lead}]
+  set target [expr {($rx_earliest + $rx_latest - $span) / 2.0 - $below}]
+  puts [format "eco: SPI clock mux input at %.3f ns, SPI registers %.3f to %.3f ns, others %.3f to %.3f ns, target %.3f ns" \
+    $input_arrival $spi_earliest $spi_latest $rx_earliest $rx_latest $target]
   set net [$mux_iterm getNet]
   set best $net
   set best_error [expr {abs($input_arrival - $target)}]
@@ -432,6 +508,73 @@ proc net_driver {net} {
   return {}
 }
 
+# A buffer next to the driver of a net, in front of its loads, or the net's single load buffer
+# moved there; returns the counts of buffers moved and added
+proc buffer_at_driver {net name} {
+  set moved 0
+  set added 0
+  set driver [net_driver $net]
+  if {$driver eq {}} {
+    return {0 0}
+  }
+  lassign [$driver getAvgXY] found dx dy
+  # Antenna diodes follow the loads, each to the group nearest it: left on the driver's net,
+  # where they sit along the old route, they kept its long wire, and the polish round of the
+  # fourth full pass left an sg13g2_o21ai_1 on 0.198 pF behind its new buffer (2.4 ns, and
+  # 0.25 ns of setup lost)
+  set loads {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+      lappend diodes $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    return {0 0}
+  }
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+    $first setLocation [expr {int($dx)}] [expr {int($dy)}]
+    dict set ::eco_moved [$first getName] 1
+    set output [[$first findITerm X] getNet]
+    foreach iterm $diodes {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr moved
+  } else {
+    # One buffer for each group of at most max_fanout loads, nearest ones together: one
+    # buffer in front of every load of request_data[12] (47 of them) broke the fanout limit
+    set groups [group_loads $loads]
+    set centers [lmap group $groups {center_of $group}]
+    foreach iterm $diodes {
+      lassign [$iterm getAvgXY] found x y
+      set nearest 0
+      set best_distance {}
+      for {set index 0} {$index < [llength $centers]} {incr index} {
+        lassign [lindex $centers $index] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best_distance $distance
+          set nearest $index
+        }
+      }
+      lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
+    }
+    foreach group $groups {
+      add_buffer $net $group $::eco_driver_buffer $dx $dy driver_buffer
+      incr added
+    }
+    puts "eco: [llength $groups] buffers at the driver of $name ([llength $loads] loads, [llength $diodes] diodes)"
+  }
+  list $moved $added
+}
+
 # A buffer next to each driver whose net is still over a slew or capacitance limit, or over
 # eco_weak_driver_slew, after repair design, which times the nets that it changes by wire load (EST-0027) and so leaves long wires
 # behind weak drivers: after the trial of 6913c1a, 28 clock-gate enables of the table rows, each
@@ -483,65 +626,9 @@ proc buffer_weak_drivers {round} {
   set moved 0
   set added 0
   dict for {name net} $nets {
-    set driver [net_driver $net]
-    if {$driver eq {}} {
-      continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    # Antenna diodes follow the loads, each to the group nearest it: left on the driver's net,
-    # where they sit along the old route, they kept its long wire, and the polish round of the
-    # fourth full pass left an sg13g2_o21ai_1 on 0.198 pF behind its new buffer (2.4 ns, and
-    # 0.25 ns of setup lost)
-    set loads {}
-    set diodes {}
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} {
-        continue
-      }
-      if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
-        lappend diodes $iterm
-      } else {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set first [[lindex $loads 0] getInst]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
-      $first setLocation [expr {int($dx)}] [expr {int($dy)}]
-      dict set ::eco_moved [$first getName] 1
-      set output [[$first findITerm X] getNet]
-      foreach iterm $diodes {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      incr moved
-    } else {
-      # One buffer for each group of at most max_fanout loads, nearest ones together: one
-      # buffer in front of every load of request_data[12] (47 of them) broke the fanout limit
-      set groups [group_loads $loads]
-      set centers [lmap group $groups {center_of $group}]
-      foreach iterm $diodes {
-        lassign [$iterm getAvgXY] found x y
-        set nearest 0
-        set best_distance {}
-        for {set index 0} {$index < [llength $centers]} {incr index} {
-          lassign [lindex $centers $index] cx cy
-          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-          if {$best_distance eq {} || $distance < $best_distance} {
-            set best_distance $distance
-            set nearest $index
-          }
-        }
-        lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
-      }
-      foreach group $groups {
-        add_buffer $net $group $::eco_driver_buffer $dx $dy driver_buffer
-        incr added
-      }
-      puts "eco: [llength $groups] buffers at the driver of $name ([llength $loads] loads, [llength $diodes] diodes)"
-    }
+    lassign [buffer_at_driver $net $name] one_moved one_added
+    incr moved $one_moved
+    incr added $one_added
   }
   puts "eco round $round: [dict size $nets] nets over a limit, $moved buffers moved to their drivers, $added buffers added"
 }
@@ -768,6 +855,7 @@ proc upsize_path_cells {round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
               -slack_max 0]
   set chosen {}
+  set weak {}
   foreach path_end $ends {
     set path [$path_end path]
     foreach pin [$path pins] {
@@ -780,7 +868,18 @@ proc upsize_path_cells {round} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
+      # A slow output of any core cell but a buffer gets a buffer at its driver (see above); pads
+      # and nets at ports are left alone
+      set net [$iterm getNet]
+      if {![string match sg13g2_buf_* $master] && [string match CORE* [[$inst getMaster] getType]]
+          && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0
+          && [get_property $pin slew_max] > $::eco_path_buffer_slew} {
+        dict set weak [$net getName] $net
+      }
+      if {[[$inst getMaster] isSequential]} {
         continue
       }
       if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
@@ -802,7 +901,11 @@ proc upsize_path_cells {round} {
   dict for {name master} $chosen {
     replace_cell $name $master
   }
-  puts "eco round $round: [llength $ends] failing endpoints, [dict size $chosen] cells on their paths upsized"
+  set added 0
+  dict for {name net} $weak {
+    incr added [lindex [buffer_at_driver $net $name] 1]
+  }
+  puts "eco round $round: [llength $ends] failing endpoints, [dict size $chosen] cells on their paths upsized, [dict size $weak] slow outputs buffered with $added buffers"
 }
 
 # Macro inputs that need hold delay get a buffer of their own where their net also feeds logic
