@@ -256,8 +256,10 @@ proc fix_pin_access {masters} {
 # latest SPI register on the mean of the others, as before, left the output register the latest
 # sink of the tree in shift at slow on the fifth full pass (3.229 ns, skew 0.624 ns), and
 # 3.214 ns on the trial of the upsizing round, where the other SPI registers sat at 2.829 to
-# 2.862 ns and the other sinks at 2.586 to 3.157 ns (own clock report, nominal delays).
-set eco_falling_register_lead 0.35
+# 2.862 ns and the other sinks at 2.586 to 3.157 ns (own clock report, nominal delays): a lead
+# of 0.35 ns, behind the SPI tree's first buffer (0.16 ns). With the register's inverter now on
+# the mux's own net (pull_inverted_sinks below) the lead is taken as 0.19 ns, an estimate.
+set eco_falling_register_lead 0.19
 
 # Where a clock pin's net comes from, up the tree's buffers: spi below the SPI clock mux, rx
 # elsewhere, inverted behind an inverter (the falling-edge register, allowed for by the lead)
@@ -412,6 +414,7 @@ proc pull_inverted_sinks {} {
       }
       set master [[[$driver getInst] getMaster] getName]
       if {[string match *u_spi_clock_mux* [[$driver getInst] getName]]} {
+        lappend chain $net
         set root 1
         break
       }
@@ -424,7 +427,10 @@ proc pull_inverted_sinks {} {
     if {!$root} {
       continue
     }
-    # The net nearest the mux with room for one more load; the mux's own net is left to its buffer
+    # The net nearest the mux with room for one more load, the mux's own net first: on the
+    # clock tree's buffer below the mux, as at f738e53, the register stayed the latest sink of the
+    # tree in shift (3.229 ns at slow on the fifth full pass, 0.16 ns of it in that buffer), and
+    # an sg13g2_inv_1 adds next to nothing to the mux's load
     set best {}
     foreach net $chain {
       if {[llength [$net getITerms]] - 1 < $::max_fanout} {
