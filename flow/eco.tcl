@@ -76,10 +76,13 @@ set eco_macro_diode_reach 20.0
 # (runs/flow_11_eco_steps.rst): this form took the own report's skew in func to 0.602 ns with
 # setup unchanged; a form that also moved the tx_clk pad with the transmit registers stopped
 # OpenSTA in hold repair, and one with a second stage where one fell short and 0.2 ns of room
-# read 0.649 ns and -0.40 ns of setup, so that the stage dropped that round. The round is off
-# until a full pass has judged it.
-set eco_skew 0
-set eco_skew_target 0.55
+# read 0.649 ns and -0.40 ns of setup, so that the stage dropped that round. The round was off
+# until the ECO of ce6f631 (upsizing and polish rounds, setup met in this stage's timing) left
+# 0.640 ns here and 0.610 ns in the own report at slow in func and shift, the latest sinks the
+# peak finder's entry table behind its gate copies (3.213 ns), the earliest the buffer's din
+# registers (2.603 ns). The target is 0.58 ns rather than 0.55 ns, so that fewer registers move.
+set eco_skew 1
+set eco_skew_target 0.58
 set eco_skew_buffer sg13g2_buf_8
 set eco_skew_stage 0.25
 if {[info exists ::env(ECO_SKEW)]} {
@@ -985,9 +988,22 @@ proc split_macro_hold_loads {round} {
   puts "eco round $round: [dict size $macro_pins] nets with macro inputs short of hold margin, $nets of them also feed logic, $added macro buffers added"
 }
 
+# Hold repair, with the cells that the round has put in or moved so far legalized first and
+# every pin given an access point: hold repair's incremental global routing takes the pin access
+# of new cells from the detailed router, and on the clean checkout of 8fb700b the upsizing
+# round's hold repair stopped OpenROAD (DRT-0073, an uncaught error) on a driver buffer that
+# still sat on top of its driver.
+proc repair_hold {masters} {
+  legalize_changed $masters
+  fix_pin_access $masters
+  unset_dont_use sg13g2_dlygate*
+  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
+  set_dont_use $::eco_dont_use
+}
+
 # The full repair of a round: the test clock's balance, clock drivers, repair design, driver
 # buffers, useful skew, setup repair and hold repair
-proc full_repair {round} {
+proc full_repair {round masters} {
   global build block
   balance_test_clock
   pull_inverted_sinks
@@ -1041,9 +1057,7 @@ proc full_repair {round} {
   skew_launch_registers $round
   repair_timing -setup -setup_margin $::eco_setup_margin
   split_macro_hold_loads $round
-  unset_dont_use sg13g2_dlygate*
-  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
-  set_dont_use $::eco_dont_use
+  repair_hold $masters
 }
 
 # One round of change: a full one, or a polish round (driver buffers and hold repair alone)
@@ -1077,24 +1091,18 @@ proc eco_round {round {kind full}} {
 
   if {$kind eq "polish"} {
     buffer_weak_drivers $round
-    unset_dont_use sg13g2_dlygate*
-    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
-    set_dont_use $::eco_dont_use
+    repair_hold $masters
   } elseif {$kind eq "upsize"} {
     upsize_path_cells $round
     repair_timing -setup -setup_margin $::eco_setup_margin
     # The larger input pins put nets over their limits (three more on the trial of 18fec14)
     buffer_weak_drivers $round
-    unset_dont_use sg13g2_dlygate*
-    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
-    set_dont_use $::eco_dont_use
+    repair_hold $masters
   } elseif {$kind eq "skew"} {
     lift_early_sinks $round
-    unset_dont_use sg13g2_dlygate*
-    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
-    set_dont_use $::eco_dont_use
+    repair_hold $masters
   } else {
-    full_repair $round
+    full_repair $round $masters
   }
 
   set locked [legalize_changed $masters]
