@@ -81,7 +81,11 @@ set eco_macro_diode_reach 20.0
 # 0.640 ns here and 0.610 ns in the own report at slow in func and shift, the latest sinks the
 # peak finder's entry table behind its gate copies (3.213 ns), the earliest the buffer's din
 # registers (2.603 ns). The target is 0.58 ns rather than 0.55 ns, so that fewer registers move.
-set eco_skew 1
+# Run alone on that ECO's final database (runs/flow_12_sixth_pass_eco.rst) it lifted 32 registers
+# and took the skew here to 0.561 ns, but setup fell to -0.86 ns: a hold delay cell
+# (sg13g2_dlygate4sd3_1) on 0.21 pF, 1.84 ns, in front of the vote unit's azimuth registers, after
+# a legalization that moved a cell by 203.9 um. The stage dropped the round, and it is off again.
+set eco_skew 0
 set eco_skew_target 0.58
 set eco_skew_buffer sg13g2_buf_8
 set eco_skew_stage 0.25

@@ -246,6 +246,33 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_6_clean_checkout
+   * - clean checkout of 8fb700b
+     - ECO (stopped: DRT-0073 in the upsizing round's hold repair)
+     - -0.45 (ECO, round 1)
+     - 
+     - 
+     - 0
+     - 0 (round 1)
+     - 52.9 % (stitched)
+     - flow_12_sixth_pass_eco
+   * - sixth pass: ECO of ce6f631 on the routed database of the fifth pass (identical to a clean checkout's)
+     - sign-off
+     - +0.109 (sign-off)
+     - 0 (sign-off)
+     - -0.040 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_8_sixth_pass
+   * - skew round alone on the sixth pass's final database (38fbb3e)
+     - ECO (round dropped)
+     - -0.86 (ECO)
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - flow_12_sixth_pass_eco
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -12,8 +12,8 @@ and an SPI register port.
 
 ![Routed chip](runs/layout_routed.png)
 
-The picture shows the routed chip of the fifth full pass (commit f738e53, ECO
-of d237bb6): two rows of four banks
+The picture shows the routed chip of the sixth pass (the ECO of commit ce6f631
+on the routed database of a clean checkout): two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -53,88 +53,76 @@ small for the pads and bank rows:
 | die, fourth full pass | 3830.40 x 2819.88 um | 10,801,268 um2 |
 | core, fifth full pass (held) | 3049.44 x 2033.64 um | 6,201,463 um2 |
 | die, fifth full pass (held) | 3829.92 x 2819.88 um | 10,799,915 um2 |
+| core, sixth pass (held) | 3049.44 x 2033.64 um | 6,201,463 um2 |
+| die, sixth pass (held) | 3829.92 x 2819.88 um | 10,799,915 um2 |
 
 ## Status
 
-The design is **not signed off**. The fifth full pass ran `make signoff` from a
-clean checkout of commit f738e53 (with the ECO script of d237bb6, which changes
-`flow/eco.tcl` alone, pulled in before the ECO stage) to a filled GDS with seal
-ring and hand-off views, the full sign-off command in `func`, `shift` and `bist`
-at slow, typical and fast, and the project's own checks, in 241.5 minutes
-([runs/signoff_6_clean_checkout.rst](runs/signoff_6_clean_checkout.rst)). Its
-verdict is `SIGNOFF OPEN htt (not signed off): 26 passed; open: slack,
-electrical`. The kit's DRC deck (0 markers), LVS (26 of 26), routing, antennas,
-equivalence, the RTL match, structure, crossings, the bench and gate-level
-bench, coverage, mutants, clock-pin slew and port skew, power (218.4 mW) and
-static drop (VDD 1.528%) pass, and hold is met in every mode and corner. Open:
-setup at slow (-0.448 ns on 22 endpoints: the corridor's stage-1 registers
-behind the readout row's fanout tree and the geometry multiplexer, and the peak
-finder's track status), slew and capacitance (2 and 7 pins at slow, 2
-capacitance pins at typical and 1 at fast), and the own clock report's skew at
-slow in `shift` (0.624 ns, limit 0.6 ns; `func` and `bist` now 0.546 ns, and
-every insertion delay within 3.5 ns). The kit's extra DRC rules were left out,
-as at a release of this size (see Known weaknesses).
+The design is **not signed off**. The latest result is the sixth pass
+([runs/signoff_8_sixth_pass.rst](runs/signoff_8_sixth_pass.rst)): the ECO of
+commit ce6f631 on the routed database of a clean checkout (every stage through
+routing is unchanged since f738e53; a clean checkout of 8fb700b made a routed
+database identical byte for byte to the one used), then finish, hand-off
+views, the full sign-off command in `func`, `shift` and `bist` at slow, typical
+and fast, and the project's own checks. Its verdict is `SIGNOFF OPEN htt (not
+signed off): 26 passed; open: slack, electrical`.
 
-This pass made a second RTL change since the freeze (the corridor's match
-registers, on the sign-off report of b096fe5), held the core outline of the
-freeze, and added ECO steps ([runs/flow_11_eco_steps.rst](runs/flow_11_eco_steps.rst)).
-Against the ECO rerun of b096fe5 (setup -0.332 ns on 5 endpoints, slew and
-capacitance 5 and 3 pins at slow, own skew 0.651 and 0.795 ns): the keep
-register and the vote unit's azimuth registers now meet, and the skew
-improved, but the placement of this pass put new paths on top (the readout
-row's fanout tree of six `sg13g2_buf_1`), and the ECO's polish round, which
-buffers the drivers over their limits, lost 0.17 ns of setup and was dropped
-by the stage's rule, so setup and the electrical count got worse. After this
-run, commit 18fec14 adds an upsizing round to the ECO (the weak buffers and
-slow cells on failing paths take the next size). Run alone on this pass's final
-database it took setup from -0.45 to -0.16 ns in the ECO's timing but put three
-more nets over their slew or capacitance limits, so the stage's rule dropped it;
-with the polish round's driver buffers inside it (commit 4aa5010) the same trial
-gave -0.15 ns and 10 open items against 12, and the stage kept it
-([runs/flow_11_eco_steps.rst](runs/flow_11_eco_steps.rst)). No sign-off run
-has judged that result yet.
+Setup is met in every mode and corner for the first time (+0.109 ns at slow).
+Open: hold at fast in `func` and `bist` on one BIST address input of a buffer
+macro (-0.040 ns), slew on four macro inputs at slow (the buffer macros'
+`A_BIST_EN` up to 1.386 ns against 1.0 ns, and one `A_BIST_ADDR` by 2 ps) and
+capacitance on one pin in `shift` (349.6 fF at slow, 315.4 fF at typical,
+against 300 fF), and the own clock report's skew at slow (0.610 ns in all three
+modes, limit 0.6 ns). The kit's DRC deck (0 markers), LVS (26 of 26), routing,
+antennas, equivalence, the RTL match, structure, crossings, the bench and
+gate-level bench, coverage, mutants, clock-pin slew and port skew, power
+(218.5 mW) and static drop (VDD 1.528%) pass. The kit's extra DRC rules were
+left out, as at a release of this size (see Known weaknesses).
 
-**Latest figures.** The fifth pass's final database with that upsizing round
-(commit 4aa5010, run alone, without the polish round that a clean checkout runs
-after it), judged by the whole sign-off command and the own checks
-([runs/signoff_7_upsize_trial.rst](runs/signoff_7_upsize_trial.rst)), gives
-`SIGNOFF OPEN htt (not signed off): 26 passed; open: slack, electrical`: setup
--0.150 ns at slow on 16 endpoints (the peak finder's `track_status` registers
-alone), hold met (+0.042 ns at fast), slew and capacitance 4 and 4 pins at slow
-and none at typical or fast, DRC, LVS, routing, antennas, power (218.4 mW) and
-drop (VDD 1.527%) passing, and the own skew at slow 0.571 ns in `func` and
-0.628 ns in `shift`. The table below gives the fifth pass's figures with these
-beside them; `runs/signoff.csv` is from the fifth pass's sign-off run.
+The ECO changes since the fifth pass ([runs/flow_12_sixth_pass_eco.rst](runs/flow_12_sixth_pass_eco.rst)):
+driver buffers on slow outputs of failing paths in the upsizing round (which
+met setup), and the SPI output register's clock inverter on the SPI clock
+mux's own net (which took that register off the top of the tree in `shift`).
+A clean `make signoff` of 8fb700b stopped in the ECO: OpenROAD aborted in the
+upsizing round's hold repair (DRT-0073) on an unlegalized driver buffer.
+Commit 38fbb3e legalizes each round's new cells before its hold repair; that
+form has run only in a skew-round trial, and **no full pass or clean checkout
+has run the flow of the current commit**. The polish round (-0.91 ns) and the
+skew round (-0.86 ns in a trial, skew 0.561 ns in the ECO's timing) both lost
+setup through hold delay cells that legalization left on long wires, and the
+stage dropped them; the skew round is off again. The fifth full pass
+([runs/signoff_6_clean_checkout.rst](runs/signoff_6_clean_checkout.rst)) is
+the last `make signoff` that ran from a clean checkout to the end.
 
 Closed: everything in the table marked met. Open: the rows marked open.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bench on RTL, 12 runs | every run passes | 16 of 16 items | f738e53, fifth full pass | met |
-| Full-rate voting | >= 500 words per 1,000 cycles | 500 | f738e53, fifth full pass (`bench_words_per_kcycle`) | met |
-| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | f738e53, fifth full pass (`bench_latency_cycles`) | met |
-| RTL coverage | 90% of lines and branches | passed | f738e53, fifth full pass | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | f738e53, fifth full pass | met |
-| Gate-level bench | synthesized and final netlists | 24 of 24 items | f738e53, fifth full pass | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | f738e53, fifth full pass | met |
-| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | f738e53, fifth full pass | met |
-| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | f738e53, fifth full pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | -0.448 ns at slow in `func` and `bist` (22 endpoints, 2.262 ns in all); `shift`, typical and fast met. With the upsizing round: -0.150 ns, 16 endpoints, 1.034 ns in all. ECO rerun of b096fe5 on the fourth pass: -0.332 ns, 5 endpoints; fourth full pass (cc0d983): -0.350 ns, 10 endpoints | f738e53, fifth full pass; 4aa5010 upsizing round on the fifth pass's final database; b096fe5, fourth pass's routed database with its ECO; cc0d983, fourth full pass | open |
-| Hold, all modes and corners | >= 0 | met: +0.057 slow, +0.036 typical, +0.008 ns fast | f738e53, fifth full pass | met |
-| Clock-pin slew | <= 150 ps at typical | 83.9 ps, none over. f9959ed: 228 ps on 19 pins | f738e53, fifth full pass; f9959ed, clone build | met |
-| Port skew | within the window of the mean | 0.28 ns at slow in `func` (0.5 allowed), 0.34 of 1.2 ns in `shift` | f738e53, fifth full pass | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: `func` and `bist` 3.152 / 0.546 ns, `shift` 3.229 / 0.624 ns; typical and fast within both. With the upsizing round: 3.157 / 0.571 and 3.214 / 0.628 ns. ECO rerun of b096fe5: 3.316 / 0.651 and 3.461 / 0.795 ns | f738e53, fifth full pass (`make signoff-checks`); 4aa5010 upsizing round on the fifth pass's final database; b096fe5, fourth pass's routed database with its ECO | open (skew at slow in `shift`) |
-| Slew, capacitance, fanout | none over | at slow 2 slew and 7 capacitance pins (8 in `shift`); 2 capacitance pins at typical; 1 at fast; fanout met. With the upsizing round: 4 and 4 at slow, none at typical or fast. ECO rerun of b096fe5: 5 and 3 at slow, 1 at typical | f738e53, fifth full pass; 4aa5010 upsizing round on the fifth pass's final database; b096fe5, fourth pass's routed database with its ECO | open |
-| Antennas | none | 0 nets | f738e53, fifth full pass | met |
-| Routing rules | none | 0 router violations, 0 opens of 43,785 nets, 0 shorts | f738e53, fifth full pass | met |
-| Virus power, typical | recorded | 218.4 mW; 221.2 mW on the fourth full pass; on the second full pass 217.1 mW (macros 90.7, pads 77.5, clock 22.5, registers 10.7, logic 15.7) | f738e53, fifth full pass; cc0d983, fourth full pass; 34e0594, second full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.528% (18.3 mV), VSS 1.245% (14.9 mV); fourth full pass VDD 1.584% | f738e53, fifth full pass | met, 0.07 points of margin |
-| Density | deck's limits | no window under or over its limit | f738e53, fifth full pass | met |
-| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | f738e53, fifth full pass | met, extra rules outside the command |
-| LVS | match | 26 of 26 items | f738e53, fifth full pass | met |
-| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | f738e53, fifth full pass (`make signoff-checks`) | met |
-| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | f738e53, fifth full pass (`make signoff-checks`) | met |
-| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | f738e53, fifth full pass | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items | ce6f631, sixth pass | met |
+| Full-rate voting | >= 500 words per 1,000 cycles | 500 | ce6f631, sixth pass (`bench_words_per_kcycle`) | met |
+| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | ce6f631, sixth pass (`bench_latency_cycles`) | met |
+| RTL coverage | 90% of lines and branches | passed | ce6f631, sixth pass | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | ce6f631, sixth pass | met |
+| Gate-level bench | synthesized and final netlists | 24 of 24 items | ce6f631, sixth pass | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | ce6f631, sixth pass | met |
+| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | ce6f631, sixth pass | met |
+| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | ce6f631, sixth pass (`make signoff-checks`) | met |
+| Setup, all modes and corners | >= 0 | met: +0.109 ns at slow in `func` and `bist`, +0.386 ns in `shift`, +3.93 ns at typical, +4.56 ns at fast. Fifth full pass: -0.448 ns at slow (22 endpoints); with the upsizing round of 4aa5010 on its final database -0.150 ns | ce6f631, sixth pass; f738e53, fifth full pass; 4aa5010 upsizing round on the fifth pass's final database | met |
+| Hold, all modes and corners | >= 0 | -0.040 ns at fast in `func` and `bist` (1 endpoint, a BIST address input of a buffer macro); +0.004 ns typical, +0.060 ns slow; `shift` met. Fifth full pass: met (+0.008 ns at fast) | ce6f631, sixth pass; f738e53, fifth full pass | open |
+| Clock-pin slew | <= 150 ps at typical | 83.95 ps, none over. f9959ed: 228 ps on 19 pins | ce6f631, sixth pass; f9959ed, clone build | met |
+| Port skew | within the window of the mean | 0.29 ns at slow in `func` (0.5 allowed), 0.32 of 1.2 ns in `shift` | ce6f631, sixth pass | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: 3.213 / 0.610 ns in `func`, `shift` and `bist`; typical 2.019 / 0.392, fast 1.344 / 0.278 ns. Fifth full pass: 3.152 / 0.546 ns in `func`, 3.229 / 0.624 ns in `shift` | ce6f631, sixth pass (`make signoff-checks`); f738e53, fifth full pass | open (skew at slow) |
+| Slew, capacitance, fanout | none over | at slow 4 slew pins (macro inputs) in every mode and 1 capacitance pin in `shift`; 1 capacitance pin at typical in `shift`; none at fast; fanout met. Fifth full pass: 2 and 7 at slow, 2 and 1 capacitance pins at typical and fast | ce6f631, sixth pass; f738e53, fifth full pass | open |
+| Antennas | none | 0 nets | ce6f631, sixth pass | met |
+| Routing rules | none | 0 router violations, 0 opens of 43,873 nets, 0 shorts | ce6f631, sixth pass | met |
+| Virus power, typical | recorded | 218.5 mW (macros 90.7, pads 77.5, clock 23.8, logic 15.5, registers 11.0); 218.4 mW on the fifth full pass, 221.2 mW on the fourth | ce6f631, sixth pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.528% (18.3 mV), VSS 1.248% (15.0 mV); fifth full pass VDD 1.528%, fourth 1.584% | ce6f631, sixth pass; f738e53, fifth full pass | met, 0.07 points of margin |
+| Density | deck's limits | no window under or over its limit | ce6f631, sixth pass | met |
+| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | ce6f631, sixth pass | met, extra rules outside the command |
+| LVS | match | 26 of 26 items | ce6f631, sixth pass | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | ce6f631, sixth pass (`make signoff-checks`) | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | ce6f631, sixth pass (`make signoff-checks`) | met |
+| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | ce6f631, sixth pass | met |
 
 ## Known weaknesses
 
@@ -146,21 +134,31 @@ Closed: everything in the table marked met. Open: the rows marked open.
   nothing but the 906 Pad.fR markers at the kit's pads
   (runs/signoff_2_clean_checkout.rst); that hand run is not the sign-off
   command's verdict.
-- The setup misses at slow on the fifth pass (-0.448 ns) are two groups. The
-  corridor's stage-1 registers (`step_1_q`, `threshold_1_q`) sit behind the
-  readout row: a read-data register, the 3-way select, then a fanout tree of
-  six `sg13g2_buf_1` in a row from the placement stage (0.61 to 1.12 ns each)
-  into the 64-row geometry multiplexer. The peak finder's `track_status`
-  registers miss by up to 0.165 ns from the count registers. The keep register
-  and the vote unit's azimuth registers, the worst of the run before, meet with
-  the corridor's match registers (f738e53) and the macro inputs' own buffers
-  (d237bb6). The ECO's upsizing round, aimed at the first group, took the
-  ECO's setup to -0.15 ns in a trial on this pass's final database (commit
-  4aa5010, with driver buffers inside it): there the corridor's paths meet, and
-  16 `track_status` registers miss by up to 0.150 ns from
-  `u_core.u_peak.count_first_reg`, through an `sg13g2_a21oi_2` on 0.31 pF
-  (1.56 ns, 2.04 ns of slew) and with their clock 0.40 ns earlier than the
-  launch register's.
+- Setup met on the sixth pass only through the ECO's upsizing round with its
+  driver buffers on slow outputs, and with +0.109 ns of margin at slow (the
+  `track_status` registers from the count registers). The fifth pass's misses
+  (-0.448 ns) were the corridor's stage-1 registers behind a fanout tree of six
+  `sg13g2_buf_1` from the placement stage, and the peak finder's
+  `track_status` registers behind an `sg13g2_a21oi_2` on 0.31 pF whose loads
+  sat 440 um away (runs/signoff_6_clean_checkout.rst,
+  runs/flow_11_eco_steps.rst); the placement stage still builds such trees and
+  places such gates, and the ECO mends them after routing.
+- The current commit's flow has not run end to end. The sixth pass ran the ECO
+  of ce6f631; commit 38fbb3e then put legalization and pin access before every
+  round's hold repair, which changes what each round does, after a clean
+  checkout of 8fb700b stopped in the ECO (OpenROAD aborted with DRT-0073 in
+  hold repair, an error thrown in a worker thread that the stage cannot catch).
+  The sixth pass's stages through routing were copied from the fifth pass, not
+  run again (a clean checkout made the same routed database, MD5 compared).
+- The ECO's rounds after the upsizing round lose setup: on the sixth pass the
+  polish round read -0.91 ns and a skew round -0.86 ns, and the stage dropped
+  both. In the skew round's case the worst path ran through a hold delay cell
+  on 0.21 pF (1.84 ns), after a legalization with every other cell locked had
+  moved a cell by 203.9 um; the polish round's legalization also moved a cell
+  by 203.9 um. So the hold miss at fast (-0.040 ns, a BIST address input), the
+  macros' `A_BIST_EN` slew (1.386 ns against 1.0 ns, a `sg13g2_buf_4` 890 um
+  from three macros) and one pin at 349.6 fF stay open
+  (runs/flow_12_sixth_pass_eco.rst).
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): on the fifth pass the routed database read
   -2.04 ns in the ECO's timing where global routing had read -0.30 ns, so the
@@ -172,27 +170,27 @@ Closed: everything in the table marked met. Open: the rows marked open.
   leaves. With every corner in one session the forwarded `tx_clk` reads 3 ns
   worse than at sign-off, so the ECO leaves the transmit outputs to sign-off.
   The polish round (driver buffers and hold repair on the extracted result)
-  was kept on the ECO rerun of b096fe5 and dropped on the fourth and fifth
-  passes, each time for setup (on the fifth -0.62 ns against -0.45 ns), which
-  leaves the slew and capacitance misses of the first round: on the fifth pass
-  read-data registers of the buffers and banks on up to 402 fF, and two bank
-  address and mask inputs at 0.62 and 0.60 ns against 0.595 ns. The ECO took
-  110 to 143 minutes a run.
+  was kept on the ECO rerun of b096fe5 and dropped on the fourth, fifth and
+  sixth passes, each time for setup (on the fifth -0.62 ns against -0.45 ns,
+  on the sixth -0.91 ns against +0.11 ns). The ECO took 110 to 154 minutes a
+  run.
 - The SPI request fields into `rx_clk` are bounded at 15 ns on the argument of
   doc/constraints.rst (two `rx_clk` periods after the toggle's arrival, less
   5 ns); no simulation checks that margin. With the longer bound the placement
   stage left the path longer (15.4 ns routed on the working build of
   runs/flow_10_keep_stage.rst; 13.4 ns after the fourth pass's ECO, in its
   own timing).
-- The own clock report's skew fails at slow in `shift`: 0.624 ns on the fifth
-  pass (limit 0.6 ns), where the SPI output register is the latest sink: its
-  active edge is the fall of `rx_clk`, which leaves the pad 0.58 ns later than
-  the rise at slow. In `func` and `bist` the skew is 0.546 ns (0.651 ns on the
-  ECO rerun of b096fe5, whose tree was the same as this pass's but for its
-  placement). The ECO's skew round (lifting the early registers by a buffer
-  stage) took that rerun's `func` skew to 0.602 ns in a trial and is off until
-  a full pass judges it (runs/flow_11_eco_steps.rst); it does not reach the
-  `shift` case.
+- The own clock report's skew fails at slow: 0.610 ns on the sixth pass in
+  all three modes (limit 0.6 ns), from the peak finder's entry-table registers
+  behind their gate copies (3.213 ns) to the buffer's `din` registers
+  (2.603 ns). The ECO's rounds lengthened a few clock nets when they rerouted
+  their neighbours (those registers went from 3.309 to 3.373 ns in the ECO's
+  timing against the fifth pass). The SPI output register, clocked by the fall
+  of `rx_clk`, which leaves the pad 0.58 ns later than the rise at slow, was
+  the latest sink in `shift` up to the fifth pass (0.624 ns); with its inverter
+  on the SPI clock mux's own net it is no longer among the five latest. The
+  skew round (a buffer stage on the early registers) reached 0.561 ns in the
+  ECO's timing but lost setup (above) and is off.
 - The placement stage's repair builds fanout trees of `sg13g2_buf_1` up to ten
   levels deep (the vote unit's row address); these trees carried the worst setup
   paths of earlier ECO trials.
@@ -204,9 +202,9 @@ Closed: everything in the table marked met. Open: the rows marked open.
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
-- The static drop on VDD is 1.528% against 1.6% on the fifth full pass
-  (1.584% on the fourth, 1.55% on the third), with no change to the grid since
-  the first full pass: 0.07 points of margin at 218.4 mW.
+- The static drop on VDD is 1.528% against 1.6% on the sixth and fifth
+  passes (1.584% on the fourth, 1.55% on the third), with no change to the
+  grid since the first full pass: 0.07 points of margin at 218.5 mW.
 - The own clock report and the sign-off command measure the tree differently
   (the own report takes the latest and earliest arrival over every register and
   macro clock pin at one corner; the command judges clock-pin slew and the
@@ -235,8 +233,12 @@ for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
 `make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
 
-On the fifth full pass (commit f738e53, ECO script of d237bb6) `make signoff`
-took 241.5 minutes from a clean checkout on 15 cores, with ECO trials beside it
+The last `make signoff` to run from a clean checkout to the end was the fifth
+full pass: a clean checkout of 8fb700b reached the ECO in 53 minutes and
+stopped there (above), and the sixth pass ran the ECO, finish, views, the
+sign-off command and the own checks on copied routed stages in 200 minutes
+(ECO 154, sign-off command 29). On the fifth full pass (commit f738e53, ECO
+script of d237bb6) `make signoff` took 241.5 minutes from a clean checkout on 15 cores, with ECO trials beside it
 for most of its ECO: 208 to the hand-off views (detailed routing 41 and the ECO
 143 of them), then the sign-off command 28.5 and the own checks 5. On the
 fourth full pass (commit cc0d983) it took 212 minutes, on the third (b85404a)
