@@ -61,7 +61,9 @@ run's round 1 and 3.373 ns after its round 2, where ``clknet_6_28`` reads 0.21 p
 The upsizing round resized 15 cells on the paths of 14 failing endpoints, buffered three slow
 outputs, put 21 driver buffers on nets over their limits and met setup. The polish round put in
 4 driver buffers and 33 hold buffers; its legalization moved one cell by 203.9 um, and setup
-fell to -0.91 ns, so the stage kept round 2. The sign-off run of this database is
+fell to -0.91 ns, so the stage kept round 2. Compared cell by cell with round 2's database, no
+cell that was there before moved by more than 20 um, while two of the new hold delay cells
+(``hold25827``, ``hold25822``) sit 439 and 320 um from a pin of their nets. The sign-off run of this database is
 ``signoff_8_sixth_pass.rst``.
 
 Skew round alone on the sixth pass's final database (38fbb3e)
