@@ -997,12 +997,54 @@ proc split_macro_hold_loads {round} {
 # of new cells from the detailed router, and on the clean checkout of 8fb700b the upsizing
 # round's hold repair stopped OpenROAD (DRT-0073, an uncaught error) on a driver buffer that
 # still sat on top of its driver.
+# Hold repair times the nets of its new delay cells by wire load (EST-0027), so a delay cell put
+# in at the driver end of a long net looks harmless and then drives the whole wire: on the skew
+# round's trial of 38fbb3e, hold25826 (sg13g2_dlygate4sd3_1) drove 0.21 pF for 1.84 ns and setup
+# fell to -0.86 ns. Each new delay cell farther than eco_hold_cell_reach (um) from the centre of
+# its loads moves to that centre, so that the stronger driver before it drives the long wire.
+set eco_hold_cell_reach 50.0
 proc repair_hold {masters} {
   legalize_changed $masters
   fix_pin_access $masters
   unset_dont_use sg13g2_dlygate*
   repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.0
   set_dont_use $::eco_dont_use
+  set reach [expr {$::eco_hold_cell_reach * [$::block getDbUnitsPerMicron]}]
+  set moved 0
+  # Again until none moves, since a chain of delay cells moves from its far end back
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved_now 0
+    foreach inst [$::block getInsts] {
+      if {[dict exists $masters [$inst getName]]
+          || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      lassign [center_of $loads] x y
+      lassign [$inst getLocation] ix iy
+      if {abs($x - $ix) + abs($y - $iy) > $reach} {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        incr moved
+        incr moved_now
+      }
+    }
+    if {$moved_now == 0} {
+      break
+    }
+  }
+  puts "eco: $moved moves of new hold delay cells to their loads"
 }
 
 # The full repair of a round: the test clock's balance, clock drivers, repair design, driver
