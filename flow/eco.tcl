@@ -1291,7 +1291,9 @@ for {set round 1} {$round <= [llength $kinds]} {incr round} {
   # A round is kept only if it leaves fewer open items, no worse setup and no antenna miss: the
   # trial of 254fec7 kept a second round by its count of items alone, at -5.94 ns of setup.
   # A skew round must also lower the skew.
-  if {$remaining <= $best && $setup >= $best_setup - 0.01 && $antennas == 0
+  # Setup that stays met counts as no worse: the stage dropped the polish round of the trial of
+  # 87f1ad4 (1 open item against 7, setup +0.05 ns against +0.11 ns) by the old form of the rule.
+  if {$remaining <= $best && $setup >= min($best_setup - 0.01, 0.0) && $antennas == 0
       && ($kind ne "skew" || $skew < $best_skew)} {
     set best $remaining
     set best_setup $setup
