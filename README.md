@@ -85,12 +85,16 @@ met setup), and the SPI output register's clock inverter on the SPI clock
 mux's own net (which took that register off the top of the tree in `shift`).
 A clean `make signoff` of 8fb700b stopped in the ECO: OpenROAD aborted in the
 upsizing round's hold repair (DRT-0073) on an unlegalized driver buffer.
-Commit 38fbb3e legalizes each round's new cells before its hold repair; that
-form has run only in a skew-round trial, and **no full pass or clean checkout
-has run the flow of the current commit**. The polish round (-0.91 ns) and the
-skew round (-0.86 ns in a trial, skew 0.561 ns in the ECO's timing) both lost
-setup through hold delay cells that legalization left on long wires, and the
-stage dropped them; the skew round is off again. The fifth full pass
+Commit 38fbb3e legalizes each round's new cells before its hold repair, and
+**no full pass or clean checkout has run the flow of the current commit**. The
+polish round (-0.91 ns) and a skew-round trial (-0.86 ns) lost setup, the
+latter through a hold delay cell left at the driver end of a long net, and the
+stage dropped them; the skew round is off again. With hold repair's new delay
+cells moved to their loads (87f1ad4), the polish round alone on the sixth
+pass's final database left 1 open item in the ECO's timing against 7 (setup
++0.05 ns, hold +0.07 ns at fast, skew 0.580 ns in the ECO's reading), which
+the stage's old rule dropped for 0.06 ns of setup; 8aba793 keeps such a round.
+No sign-off run has judged that database yet. The fifth full pass
 ([runs/signoff_6_clean_checkout.rst](runs/signoff_6_clean_checkout.rst)) is
 the last `make signoff` that ran from a clean checkout to the end.
 
@@ -145,9 +149,12 @@ Closed: everything in the table marked met. Open: the rows marked open.
   places such gates, and the ECO mends them after routing.
 - The current commit's flow has not run end to end. The sixth pass ran the ECO
   of ce6f631; commit 38fbb3e then put legalization and pin access before every
-  round's hold repair, which changes what each round does, after a clean
-  checkout of 8fb700b stopped in the ECO (OpenROAD aborted with DRT-0073 in
-  hold repair, an error thrown in a worker thread that the stage cannot catch).
+  round's hold repair, after a clean checkout of 8fb700b stopped in the ECO
+  (OpenROAD aborted with DRT-0073 in hold repair, an error thrown in a worker
+  thread that the stage cannot catch); 87f1ad4 moves hold repair's new delay
+  cells to their loads, and 8aba793 keeps a round whose setup stays met. Each
+  changes what the rounds do; they ran only in trials of single rounds on the
+  sixth pass's final database (runs/flow_12_sixth_pass_eco.rst).
   The sixth pass's stages through routing were copied from the fifth pass, not
   run again (a clean checkout made the same routed database, MD5 compared).
 - The ECO's rounds after the upsizing round lose setup: on the sixth pass the
