@@ -264,6 +264,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_8_sixth_pass
+   * - polish round alone on the sixth pass's final database (87f1ad4)
+     - sign-off
+     - +0.046 (sign-off)
+     - 0 (sign-off)
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_9_polish_trial
    * - skew round alone on the sixth pass's final database (38fbb3e)
      - ECO (round dropped)
      - -0.86 (ECO)

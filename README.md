@@ -12,8 +12,8 @@ and an SPI register port.
 
 ![Routed chip](runs/layout_routed.png)
 
-The picture shows the routed chip of the sixth pass (the ECO of commit ce6f631
-on the routed database of a clean checkout): two rows of four banks
+The picture shows the routed chip of the polish round's trial on the sixth
+pass's final database (commit 87f1ad4): two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -58,26 +58,32 @@ small for the pads and bank rows:
 
 ## Status
 
-The design is **not signed off**. The latest result is the sixth pass
-([runs/signoff_8_sixth_pass.rst](runs/signoff_8_sixth_pass.rst)): the ECO of
-commit ce6f631 on the routed database of a clean checkout (every stage through
-routing is unchanged since f738e53; a clean checkout of 8fb700b made a routed
-database identical byte for byte to the one used), then finish, hand-off
+The design is **not signed off**. The latest result is a trial: the ECO's
+polish round with hold repair's delay cells moved to their loads (commit
+87f1ad4), run alone on the sixth pass's final database, then finish, hand-off
 views, the full sign-off command in `func`, `shift` and `bist` at slow, typical
-and fast, and the project's own checks. Its verdict is `SIGNOFF OPEN htt (not
-signed off): 26 passed; open: slack, electrical`.
-
-Setup is met in every mode and corner for the first time (+0.109 ns at slow).
-Open: hold at fast in `func` and `bist` on one BIST address input of a buffer
-macro (-0.040 ns), slew on four macro inputs at slow (the buffer macros'
-`A_BIST_EN` up to 1.386 ns against 1.0 ns, and one `A_BIST_ADDR` by 2 ps) and
-capacitance on one pin in `shift` (349.6 fF at slow, 315.4 fF at typical,
-against 300 fF), and the own clock report's skew at slow (0.610 ns in all three
-modes, limit 0.6 ns). The kit's DRC deck (0 markers), LVS (26 of 26), routing,
+and fast, and the project's own checks
+([runs/signoff_9_polish_trial.rst](runs/signoff_9_polish_trial.rst)). Its
+verdict is `SIGNOFF FAIL htt (not signed off): 26 passed; failed: slack; open:
+electrical`. **Timing is closed in every mode and corner**: setup +0.046 ns and
+hold +0.069 ns at worst; `slack` failed only on the command's rule against a
+pending row with nothing under it, and that row is now removed. One item is
+open: the slew of one bank macro data input at slow, 0.5954 ns against
+0.5952 ns. Every own check passes there, the clock report's skew included
+(0.552 ns at slow). The kit's DRC deck (0 markers), LVS (26 of 26), routing,
 antennas, equivalence, the RTL match, structure, crossings, the bench and
 gate-level bench, coverage, mutants, clock-pin slew and port skew, power
 (218.5 mW) and static drop (VDD 1.528%) pass. The kit's extra DRC rules were
 left out, as at a release of this size (see Known weaknesses).
+
+The last full pass is the sixth
+([runs/signoff_8_sixth_pass.rst](runs/signoff_8_sixth_pass.rst)): the ECO of
+commit ce6f631 on the routed database of a clean checkout (every stage through
+routing is unchanged since f738e53; a clean checkout of 8fb700b made a routed
+database identical byte for byte to the one used). It met setup (+0.109 ns)
+but left hold at fast (-0.040 ns on one BIST address input), 4 slew pins and 1
+capacitance pin, and the own skew at 0.610 ns, since its polish round lost
+setup and was dropped.
 
 The ECO changes since the fifth pass ([runs/flow_12_sixth_pass_eco.rst](runs/flow_12_sixth_pass_eco.rst)):
 driver buffers on slow outputs of failing paths in the upsizing round (which
@@ -94,7 +100,7 @@ cells moved to their loads (87f1ad4), the polish round alone on the sixth
 pass's final database left 1 open item in the ECO's timing against 7 (setup
 +0.05 ns, hold +0.07 ns at fast, skew 0.580 ns in the ECO's reading), which
 the stage's old rule dropped for 0.06 ns of setup; 8aba793 keeps such a round.
-No sign-off run has judged that database yet. The fifth full pass
+Sign-off judged that database as above. The fifth full pass
 ([runs/signoff_6_clean_checkout.rst](runs/signoff_6_clean_checkout.rst)) is
 the last `make signoff` that ran from a clean checkout to the end.
 
@@ -111,21 +117,21 @@ Closed: everything in the table marked met. Open: the rows marked open.
 | Equivalence, RTL match, structure, crossings | pass | pass | ce6f631, sixth pass | met |
 | Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | ce6f631, sixth pass | met |
 | Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | ce6f631, sixth pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | met: +0.109 ns at slow in `func` and `bist`, +0.386 ns in `shift`, +3.93 ns at typical, +4.56 ns at fast. Fifth full pass: -0.448 ns at slow (22 endpoints); with the upsizing round of 4aa5010 on its final database -0.150 ns | ce6f631, sixth pass; f738e53, fifth full pass; 4aa5010 upsizing round on the fifth pass's final database | met |
-| Hold, all modes and corners | >= 0 | -0.040 ns at fast in `func` and `bist` (1 endpoint, a BIST address input of a buffer macro); +0.004 ns typical, +0.060 ns slow; `shift` met. Fifth full pass: met (+0.008 ns at fast) | ce6f631, sixth pass; f738e53, fifth full pass | open |
-| Clock-pin slew | <= 150 ps at typical | 83.95 ps, none over. f9959ed: 228 ps on 19 pins | ce6f631, sixth pass; f9959ed, clone build | met |
-| Port skew | within the window of the mean | 0.29 ns at slow in `func` (0.5 allowed), 0.32 of 1.2 ns in `shift` | ce6f631, sixth pass | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow: 3.213 / 0.610 ns in `func`, `shift` and `bist`; typical 2.019 / 0.392, fast 1.344 / 0.278 ns. Fifth full pass: 3.152 / 0.546 ns in `func`, 3.229 / 0.624 ns in `shift` | ce6f631, sixth pass (`make signoff-checks`); f738e53, fifth full pass | open (skew at slow) |
-| Slew, capacitance, fanout | none over | at slow 4 slew pins (macro inputs) in every mode and 1 capacitance pin in `shift`; 1 capacitance pin at typical in `shift`; none at fast; fanout met. Fifth full pass: 2 and 7 at slow, 2 and 1 capacitance pins at typical and fast | ce6f631, sixth pass; f738e53, fifth full pass | open |
-| Antennas | none | 0 nets | ce6f631, sixth pass | met |
-| Routing rules | none | 0 router violations, 0 opens of 43,873 nets, 0 shorts | ce6f631, sixth pass | met |
-| Virus power, typical | recorded | 218.5 mW (macros 90.7, pads 77.5, clock 23.8, logic 15.5, registers 11.0); 218.4 mW on the fifth full pass, 221.2 mW on the fourth | ce6f631, sixth pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.528% (18.3 mV), VSS 1.248% (15.0 mV); fifth full pass VDD 1.528%, fourth 1.584% | ce6f631, sixth pass; f738e53, fifth full pass | met, 0.07 points of margin |
+| Setup, all modes and corners | >= 0 | met: +0.046 ns at slow in `func` and `bist`, +0.460 ns in `shift`, +3.90 ns at typical, +4.67 ns at fast. Sixth pass +0.109 ns; fifth full pass -0.448 ns | 87f1ad4 polish trial on the sixth pass's final database; ce6f631, sixth pass; f738e53, fifth full pass | met |
+| Hold, all modes and corners | >= 0 | met: +0.069 ns at fast, +0.141 ns typical, +0.186 ns slow. Sixth pass: -0.040 ns at fast (1 endpoint) | 87f1ad4 polish trial; ce6f631, sixth pass | met |
+| Clock-pin slew | <= 150 ps at typical | 85.3 ps, none over. f9959ed: 228 ps on 19 pins | 87f1ad4 polish trial; f9959ed, clone build | met |
+| Port skew | within the window of the mean | 0.28 ns at slow in `func` (0.5 allowed), 0.28 of 1.2 ns in `shift` | 87f1ad4 polish trial | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.157 / 0.552 ns in `func`, `shift` and `bist`; typical 1.982 / 0.353, fast 1.310 / 0.243 ns. Sixth pass 3.213 / 0.610 ns; fifth full pass 0.546 / 0.624 ns (`func` / `shift`) | 87f1ad4 polish trial (`make signoff-checks`); ce6f631, sixth pass; f738e53, fifth full pass | met |
+| Slew, capacitance, fanout | none over | 1 slew pin at slow in every mode (bank 0 `B_DIN[19]`, 0.5954 against 0.5952 ns); no capacitance or fanout pin. Sixth pass: 4 slew and 1 capacitance pin at slow | 87f1ad4 polish trial; ce6f631, sixth pass | open |
+| Antennas | none | 0 nets | 87f1ad4 polish trial; ce6f631, sixth pass | met |
+| Routing rules | none | 0 router violations, 0 opens of 43,910 nets, 0 shorts | 87f1ad4 polish trial | met |
+| Virus power, typical | recorded | 218.5 mW on the polish trial and the sixth pass (macros 90.7, pads 77.5, clock 23.8, logic 15.5, registers 11.0 on the sixth); 218.4 mW on the fifth full pass, 221.2 mW on the fourth | 87f1ad4 polish trial; ce6f631, sixth pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.528% (18.3 mV), VSS 1.241% (14.9 mV); sixth and fifth passes VDD 1.528%, fourth 1.584% | 87f1ad4 polish trial; ce6f631, sixth pass | met, 0.07 points of margin |
 | Density | deck's limits | no window under or over its limit | ce6f631, sixth pass | met |
-| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | ce6f631, sixth pass | met, extra rules outside the command |
-| LVS | match | 26 of 26 items | ce6f631, sixth pass | met |
-| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | ce6f631, sixth pass (`make signoff-checks`) | met |
-| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | ce6f631, sixth pass (`make signoff-checks`) | met |
+| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | 87f1ad4 polish trial; ce6f631, sixth pass | met, extra rules outside the command |
+| LVS | match | 26 of 26 items | 87f1ad4 polish trial; ce6f631, sixth pass | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | 87f1ad4 polish trial; ce6f631, sixth pass (`make signoff-checks`) | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | 87f1ad4 polish trial; ce6f631, sixth pass (`make signoff-checks`) | met |
 | Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | ce6f631, sixth pass | met |
 
 ## Known weaknesses
@@ -162,10 +168,11 @@ Closed: everything in the table marked met. Open: the rows marked open.
   both. In the skew round's case the worst path ran through a hold delay cell
   on 0.21 pF (1.84 ns), after a legalization with every other cell locked had
   moved a cell by 203.9 um; the polish round's legalization also moved a cell
-  by 203.9 um. So the hold miss at fast (-0.040 ns, a BIST address input), the
-  macros' `A_BIST_EN` slew (1.386 ns against 1.0 ns, a `sg13g2_buf_4` 890 um
-  from three macros) and one pin at 349.6 fF stay open
-  (runs/flow_12_sixth_pass_eco.rst).
+  by 203.9 um. With the new delay cells moved to their loads (87f1ad4) the
+  polish round kept setup met and mended the sixth pass's hold miss, the
+  macros' `A_BIST_EN` slew (a `sg13g2_buf_4` 890 um from three macros) and the
+  capacitance pin, but only in a trial of that round alone
+  (runs/flow_12_sixth_pass_eco.rst, runs/signoff_9_polish_trial.rst).
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): on the fifth pass the routed database read
   -2.04 ns in the ECO's timing where global routing had read -0.30 ns, so the
@@ -187,8 +194,9 @@ Closed: everything in the table marked met. Open: the rows marked open.
   stage left the path longer (15.4 ns routed on the working build of
   runs/flow_10_keep_stage.rst; 13.4 ns after the fourth pass's ECO, in its
   own timing).
-- The own clock report's skew fails at slow: 0.610 ns on the sixth pass in
-  all three modes (limit 0.6 ns), from the peak finder's entry-table registers
+- The own clock report's skew has little margin: 0.552 ns at slow on the
+  polish trial, and 0.610 ns on the sixth pass in all three modes (limit
+  0.6 ns), from the peak finder's entry-table registers
   behind their gate copies (3.213 ns) to the buffer's `din` registers
   (2.603 ns). The ECO's rounds lengthened a few clock nets when they rerouted
   their neighbours (those registers went from 3.309 to 3.373 ns in the ECO's
@@ -197,7 +205,8 @@ Closed: everything in the table marked met. Open: the rows marked open.
   the latest sink in `shift` up to the fifth pass (0.624 ns); with its inverter
   on the SPI clock mux's own net it is no longer among the five latest. The
   skew round (a buffer stage on the early registers) reached 0.561 ns in the
-  ECO's timing but lost setup (above) and is off.
+  ECO's timing but lost setup (above) and is off; the polish trial's 0.552 ns
+  came from its rerouting, not from a round aimed at the skew.
 - The placement stage's repair builds fanout trees of `sg13g2_buf_1` up to ten
   levels deep (the vote unit's row address); these trees carried the worst setup
   paths of earlier ECO trials.
