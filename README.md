@@ -240,7 +240,7 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit 78d0fe6 with an empty HOME it passed (7 of 7 steps) in 208 seconds on 15 cores.
+placed database. In a fresh clone of commit 49ba457 with an empty HOME it passed (7 of 7 steps) in 219 seconds on 15 cores.
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
