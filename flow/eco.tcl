@@ -37,6 +37,12 @@ set eco_driver_buffer sg13g2_buf_8
 # 2.69 and 2.52 ns, and they stayed open at sign-off. At 2.0 ns the extracted first round of that
 # ECO held about 100 such nets.
 set eco_weak_driver_slew 2.0
+# Driver buffers also go on nets into macro data and control inputs whose slew at slow is over
+# this, in ns, 0.03 ns below the macros' 0.5952 ns limit: the polish round of 87f1ad4 on the
+# sixth pass's final database rerouted neighbours of bank 0's B_DIN[19] net (an sg13g2_a21oi_1 on
+# 31 fF), its wire capacitance rose by 1 fF, and its slew went from 0.5796 to 0.5954 ns, the one
+# pin left open at sign-off.
+set eco_macro_slew 0.565
 # Launch registers of failing setup paths take their clock from up to this much earlier in their
 # own chain of balance buffers, at slow, but never earlier than the earliest sink of the tree
 set eco_launch_skew 0.40
@@ -608,13 +614,34 @@ proc buffer_weak_drivers {round} {
     set_mode $mode
     set_max_transition 1000.0 [current_design]
   }
+  # Macro inputs near their limit, read with the same case analysis lifted
+  set near {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ni [list $::bank_master $::buffer_master]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $::eco_macro_slew} {
+        lappend near [get_full_name $pin]
+      }
+    }
+  }
   case_analysis set
   set clock_names {}
   foreach net [clock_nets] {
     dict set clock_names [$net getName] 1
   }
   set nets {}
-  foreach line [split $text "\n"] {
+  set lines [split $text "\n"]
+  foreach name $near {
+    lappend lines "$name near the macro limit VIOLATED"
+  }
+  puts "eco round $round: [llength $near] macro inputs over [format %.3f $::eco_macro_slew] ns of slew"
+  foreach line $lines {
     if {![regexp {^(\S+)\s.*VIOLATED} $line -> name] || [regexp {^u_pad_} $name]} {
       continue
     }
