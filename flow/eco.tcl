@@ -102,7 +102,9 @@ if {[info exists ::env(ECO_SKEW)]} {
 # repair: repair design times the nets that it changes by wire load (EST-0027), so the slew and
 # capacitance misses of the rerouted nets show only once they are extracted (6 and 4 pins at slow
 # at f9959ed, among them a row clock-gate enable at 2.86 ns and request_data[12] at 376 fF).
-set eco_polish 1
+# Two such rounds: the second runs only where the first, kept, leaves an item open, since the
+# first one's rerouting can itself push a pin over (bank 0's B_DIN[19] on the trial of 87f1ad4).
+set eco_polish 2
 # Rounds can be set from the environment for trials on a copy of the build
 if {[info exists ::env(ECO_POLISH)]} {
   set eco_polish $::env(ECO_POLISH)
