@@ -282,6 +282,33 @@ extraction. Area is the placed cell and macro area over the core.
      - 0
      - 
      - flow_12_sixth_pass_eco
+   * - polish round alone with the macro-input slew margin on the sixth pass's final database (21c7e8e, trial 12)
+     - sign-off
+     - +0.084 (sign-off)
+     - 0 (sign-off)
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_10_macro_slew_trial
+   * - second polish round on trial 12's final database (ce9556b, trial 13)
+     - ECO (round dropped: 3 slew pins)
+     - +0.15 (ECO)
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - flow_13_polish_margins
+   * - second polish round with limits by pin and a capacitance margin on trial 12's final database (ea4d4f0, trial 15)
+     - ECO (round dropped: 8 items, 1 antenna net)
+     - -0.03 (ECO)
+     - 
+     - -0.02 (ECO)
+     - 0
+     - 0
+     - 
+     - flow_13_polish_margins
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

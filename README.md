@@ -76,6 +76,13 @@ gate-level bench, coverage, mutants, clock-pin slew and port skew, power
 (218.5 mW) and static drop (VDD 1.528%) pass. The kit's extra DRC rules were
 left out, as at a release of this size (see Known weaknesses).
 
+A later trial of the same kind (commit 21c7e8e, whose polish round also buffers the nets of
+macro inputs near their slew limit) closed that slew pin but left one capacitance pin open,
+a register output at 316.9 fF against 300 fF, with setup +0.084 ns, hold +0.029 ns and the
+own skew at 0.595 ns ([runs/signoff_10_macro_slew_trial.rst](runs/signoff_10_macro_slew_trial.rst)).
+Second polish rounds on that result lost items or timing and were dropped
+([runs/flow_13_polish_margins.rst](runs/flow_13_polish_margins.rst)).
+
 The last full pass is the sixth
 ([runs/signoff_8_sixth_pass.rst](runs/signoff_8_sixth_pass.rst)): the ECO of
 commit ce6f631 on the routed database of a clean checkout (every stage through
