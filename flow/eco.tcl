@@ -31,72 +31,18 @@ set eco_antenna_margin 30
 set eco_access_tries 10
 # Buffer put next to a driver whose net stays over a slew or capacitance limit after repair
 set eco_driver_buffer sg13g2_buf_8
-set eco_strong_buffers {sg13g2_buf_8 sg13g2_buf_16}
 # Driver buffers also go on nets whose slew is over this, in ns, below the cells' 2.507 ns limit
 # at slow: rerouting in the polish round of b096fe5 took two row clock-gate enables, each an
 # sg13g2_o21ai_1 on 460 um of wire, from 2.31 and 2.48 ns (under the limit, so left alone) to
 # 2.69 and 2.52 ns, and they stayed open at sign-off. At 2.0 ns the extracted first round of that
 # ECO held about 100 such nets.
 set eco_weak_driver_slew 2.0
-# Driver buffers also go on nets into macro inputs whose slew is within this much, in ns, of the
-# pin's limit in the slow Liberty file (0.5952 ns, 1 ns at A_BIST_EN and A_DLY): the polish
-# round of 87f1ad4 on the sixth pass's final database rerouted neighbours of bank 0's B_DIN[19]
-# net (an sg13g2_a21oi_1 on 31 fF), its wire capacitance rose by 1 fF, and its slew went from
-# 0.5796 to 0.5954 ns, the one pin left open at sign-off. A threshold of 0.565 ns for every
-# input (21c7e8e) also took in the buffer macros' A_BIST_EN, whose limit is 1 ns; a second
-# polish round on the result rerouted that net and left it at 1.27 ns.
-set eco_macro_slew_margin 0.03
-# They also go on nets whose capacitance at slow is over this share of their driver's limit
-# (the smallest max_capacitance of the driver cell's outputs in the slow Liberty files): the
-# polish round of 21c7e8e on the sixth pass's final database rerouted the neighbours of
-# u_core.u_buffer.g_ram[0].read_data_q[24] (an sg13g2_sdfrbpq_1 on 1,000 um of wire), its wire
-# capacitance rose from 276.0 to 295.5 fF, and the net went from 297 fF to 316.9 fF against
-# 300 fF, the one pin left open at sign-off. At 0.9, 20 nets of that database were in reach.
-set eco_cap_share 0.9
-set eco_cap_limits {}
-foreach lib $slow_libs {
-  set file [open $lib]
-  set cell {}
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
-      set cell $name
-    } elseif {$cell ne {} && [regexp {max_capacitance\s*:\s*"?([0-9.]+)} $line -> limit]
-              && (![dict exists $eco_cap_limits $cell] || $limit < [dict get $eco_cap_limits $cell])} {
-      dict set eco_cap_limits $cell $limit
-    }
-  }
-  close $file
-}
-if {[dict size $eco_cap_limits] == 0} {
-  puts "ERROR: no max_capacitance read from the slow Liberty files"
-  exit 1
-}
-# Slew limits of the macros' inputs, by master and pin or bus name, from the slow Liberty files
-set eco_macro_slew_limits {}
-foreach lib $slow_libs {
-  set file [open $lib]
-  set cell {}
-  set group {}
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
-      set cell $name
-      set group {}
-    } elseif {$cell ni [list $bank_master $buffer_master]} {
-      continue
-    } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
-      set group $name
-    } elseif {$group ne {} && [regexp {^\s*max_transition\s*:\s*"?([0-9.]+)} $line -> limit]} {
-      dict set eco_macro_slew_limits $cell $group $limit
-    }
-  }
-  close $file
-}
-foreach master [list $bank_master $buffer_master] {
-  if {![dict exists $eco_macro_slew_limits $master]} {
-    puts "ERROR: no input slew limit of $master read from the slow Liberty files"
-    exit 1
-  }
-}
+# Driver buffers also go on nets into macro data and control inputs whose slew at slow is over
+# this, in ns, 0.03 ns below the macros' 0.5952 ns limit: the polish round of 87f1ad4 on the
+# sixth pass's final database rerouted neighbours of bank 0's B_DIN[19] net (an sg13g2_a21oi_1 on
+# 31 fF), its wire capacitance rose by 1 fF, and its slew went from 0.5796 to 0.5954 ns, the one
+# pin left open at sign-off.
+set eco_macro_slew 0.565
 # Launch registers of failing setup paths take their clock from up to this much earlier in their
 # own chain of balance buffers, at slow, but never earlier than the earliest sink of the tree
 set eco_launch_skew 0.40
@@ -641,22 +587,11 @@ proc buffer_at_driver {net name} {
       }
       lset groups $nearest [concat [lindex $groups $nearest] [list $iterm]]
     }
-    # Where the driver is already a buffer as strong as the new one, a second one beside it mends
-    # nothing: each new buffer goes to the centre of its loads instead, as a repeater. The
-    # buffer macros' A_BIST_EN net, an sg13g2_buf_8 890 um from three macros, got a second
-    # sg13g2_buf_8 beside the first in the second polish round of 21c7e8e and read 1.27 ns.
-    set driver_master [[$driver getInst] getMaster]
-    set repeat [expr {[lsearch -exact $::eco_strong_buffers [$driver_master getName]] >= 0}]
     foreach group $groups {
-      if {$repeat} {
-        lassign [center_of $group] x y
-        add_buffer $net $group $::eco_driver_buffer $x $y repeater
-      } else {
-        add_buffer $net $group $::eco_driver_buffer $dx $dy driver_buffer
-      }
+      add_buffer $net $group $::eco_driver_buffer $dx $dy driver_buffer
       incr added
     }
-    puts "eco: [llength $groups] [expr {$repeat ? {repeaters at the loads} : {buffers at the driver}}] of $name ([llength $loads] loads, [llength $diodes] diodes)"
+    puts "eco: [llength $groups] buffers at the driver of $name ([llength $loads] loads, [llength $diodes] diodes)"
   }
   list $moved $added
 }
@@ -681,63 +616,18 @@ proc buffer_weak_drivers {round} {
     set_mode $mode
     set_max_transition 1000.0 [current_design]
   }
-  # Nets near their driver's capacitance limit: every net over the share of the smallest
-  # limit, checked against its own driver's limit
-  set smallest [lindex [lsort -real [dict values $::eco_cap_limits]] 0]
-  foreach mode $::modes {
-    set_mode $mode
-    set_max_capacitance [expr {$::eco_cap_share * $smallest}] [current_design]
-  }
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators -digits 4
-  set cap_text [sta::redirect_string_end]
-  foreach mode $::modes {
-    set_mode $mode
-    set_max_capacitance 1000.0 [current_design]
-  }
-  set near {}
-  foreach line [split $cap_text "\n"] {
-    # Ports take the design's limit as well, and are left out
-    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name cap]
-        || [regexp {^u_pad_} $name]} {
-      continue
-    }
-    set pins [get_pins -quiet $name]
-    if {[llength $pins] != 1} {
-      set cut [string last / $name]
-      set cell [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
-      set pins [get_pins -quiet $cell[string range $name $cut end]]
-    }
-    if {[llength $pins] != 1} {
-      puts "eco: no single pin $name near its capacitance limit"
-      continue
-    }
-    set master [[[sta::sta_to_db_pin $pins] getInst] getMaster]
-    if {[dict exists $::eco_cap_limits [$master getName]]
-        && $cap > $::eco_cap_share * [dict get $::eco_cap_limits [$master getName]]} {
-      lappend near $name
-    }
-  }
-  puts "eco round $round: [llength $near] drivers over [format %.2f $::eco_cap_share] of their capacitance limit"
-  set near_caps [llength $near]
   # Macro inputs near their limit, read with the same case analysis lifted
+  set near {}
   foreach cell [get_cells *] {
-    set master [get_property $cell ref_name]
-    if {$master ni [list $::bank_master $::buffer_master]} {
+    if {[get_property $cell ref_name] ni [list $::bank_master $::buffer_master]} {
       continue
     }
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_property $pin is_clock]} {
         continue
       }
-      set port [get_property $pin lib_pin_name]
-      regsub {\[.*$} $port {} base
-      if {![dict exists $::eco_macro_slew_limits $master $base]} {
-        puts "ERROR: no slew limit of $master pin $port"
-        exit 1
-      }
       set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > [dict get $::eco_macro_slew_limits $master $base] - $::eco_macro_slew_margin} {
+      if {$slew ne "" && $slew > $::eco_macro_slew} {
         lappend near [get_full_name $pin]
       }
     }
@@ -750,9 +640,9 @@ proc buffer_weak_drivers {round} {
   set nets {}
   set lines [split $text "\n"]
   foreach name $near {
-    lappend lines "$name near its limit VIOLATED"
+    lappend lines "$name near the macro limit VIOLATED"
   }
-  puts "eco round $round: [expr {[llength $near] - $near_caps}] macro inputs within [format %.3f $::eco_macro_slew_margin] ns of their slew limits"
+  puts "eco round $round: [llength $near] macro inputs over [format %.3f $::eco_macro_slew] ns of slew"
   foreach line $lines {
     if {![regexp {^(\S+)\s.*VIOLATED} $line -> name] || [regexp {^u_pad_} $name]} {
       continue
