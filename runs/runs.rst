@@ -309,6 +309,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0
      - 
      - flow_13_polish_margins
+   * - seventh pass: clean checkout of ce9556b (ECO rounds full, upsizing, polish, polish)
+     - sign-off (SIGNOFF PASS on the run of a195068)
+     - +0.171 (sign-off)
+     - 0 (sign-off)
+     - +0.068 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_11_seventh_pass
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

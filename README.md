@@ -12,8 +12,8 @@ and an SPI register port.
 
 ![Routed chip](runs/layout_routed.png)
 
-The picture shows the routed chip of the polish round's trial on the sixth
-pass's final database (commit 87f1ad4): two rows of four banks
+The picture shows the routed chip of the seventh full pass (a clean checkout of
+commit ce9556b): two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -55,91 +55,71 @@ small for the pads and bank rows:
 | die, fifth full pass (held) | 3829.92 x 2819.88 um | 10,799,915 um2 |
 | core, sixth pass (held) | 3049.44 x 2033.64 um | 6,201,463 um2 |
 | die, sixth pass (held) | 3829.92 x 2819.88 um | 10,799,915 um2 |
+| core, seventh pass (held, signed off) | 3049.44 x 2033.64 um | 6,201,463 um2 |
+| die, seventh pass (held, signed off) | 3829.92 x 2819.88 um | 10,799,915 um2 |
 
 ## Status
 
-The design is **not signed off**. The latest result is a trial: the ECO's
-polish round with hold repair's delay cells moved to their loads (commit
-87f1ad4), run alone on the sixth pass's final database, then finish, hand-off
-views, the full sign-off command in `func`, `shift` and `bist` at slow, typical
-and fast, and the project's own checks
-([runs/signoff_9_polish_trial.rst](runs/signoff_9_polish_trial.rst)). Its
-verdict is `SIGNOFF FAIL htt (not signed off): 26 passed; failed: slack; open:
-electrical`. **Timing is closed in every mode and corner**: setup +0.046 ns and
-hold +0.069 ns at worst; `slack` failed only on the command's rule against a
-pending row with nothing under it, and that row is now removed. One item is
-open: the slew of one bank macro data input at slow, 0.5954 ns against
-0.5952 ns. Every own check passes there, the clock report's skew included
-(0.552 ns at slow). The kit's DRC deck (0 markers), LVS (26 of 26), routing,
-antennas, equivalence, the RTL match, structure, crossings, the bench and
-gate-level bench, coverage, mutants, clock-pin slew and port skew, power
-(218.5 mW) and static drop (VDD 1.528%) pass. The kit's extra DRC rules were
-left out, as at a release of this size (see Known weaknesses).
+The design is **signed off**: `SIGNOFF PASS htt: 28 passed; not applicable:
+lock, frozen, rebuilt, levels, faults, record`, on the seventh full pass
+([runs/signoff_11_seventh_pass.rst](runs/signoff_11_seventh_pass.rst)).
+`make signoff` ran from a clean checkout to the filled GDS, the hand-off views,
+the full sign-off command in `func`, `shift` and `bist` at slow, typical and
+fast, and the project's own checks. The clone was made of f8ee66e and brought
+to ce9556b before its ECO stage began; those commits change only the ECO
+script, so every stage ran the flow of ce9556b, which is the committed flow
+(ea4d4f0 was reverted in d1af868). The routed database was identical byte for
+byte to those of the sixth pass and of the clean checkout of 8fb700b. The ECO's
+four rounds (full, upsizing, two polish rounds) ended with no open item.
 
-A later trial of the same kind (commit 21c7e8e, whose polish round also buffers the nets of
-macro inputs near their slew limit) closed that slew pin but left one capacitance pin open,
-a register output at 316.9 fF against 300 fF, with setup +0.084 ns, hold +0.029 ns and the
-own skew at 0.595 ns ([runs/signoff_10_macro_slew_trial.rst](runs/signoff_10_macro_slew_trial.rst)).
-Second polish rounds on that result lost items or timing and were dropped
-([runs/flow_13_polish_margins.rst](runs/flow_13_polish_margins.rst)).
+That first sign-off run failed only `electrical`, on the command's rule against
+a pending row with nothing failing under it (no slew, capacitance or fanout pin
+was over anywhere). Commit a195068 removed the row, leaving `signoff/pending`
+empty, and the whole command, run again on the same build, passed. Setup
++0.171 ns and hold +0.068 ns at worst; clock-pin slew 84.7 ps; every own check
+passes (own clock skew 0.547 ns at slow against 0.6 ns); DRC 0 markers from the
+kit's deck, LVS 26 of 26; virus power 218.45 mW at typical; static drop VDD
+1.527% against 1.6%. The kit's extra DRC rules are left out, as the command
+does at a design of this size (see Known weaknesses).
 
-The last full pass is the sixth
-([runs/signoff_8_sixth_pass.rst](runs/signoff_8_sixth_pass.rst)): the ECO of
-commit ce6f631 on the routed database of a clean checkout (every stage through
-routing is unchanged since f738e53; a clean checkout of 8fb700b made a routed
-database identical byte for byte to the one used). It met setup (+0.109 ns)
-but left hold at fast (-0.040 ns on one BIST address input), 4 slew pins and 1
-capacitance pin, and the own skew at 0.610 ns, since its polish round lost
-setup and was dropped.
+Trials on the sixth pass's final database, which led to the ECO changes of this
+pass, are in [runs/signoff_10_macro_slew_trial.rst](runs/signoff_10_macro_slew_trial.rst)
+and [runs/flow_13_polish_margins.rst](runs/flow_13_polish_margins.rst); the
+sixth pass is in [runs/signoff_8_sixth_pass.rst](runs/signoff_8_sixth_pass.rst)
+and the polish trial of 87f1ad4 in
+[runs/signoff_9_polish_trial.rst](runs/signoff_9_polish_trial.rst).
 
-The ECO changes since the fifth pass ([runs/flow_12_sixth_pass_eco.rst](runs/flow_12_sixth_pass_eco.rst)):
-driver buffers on slow outputs of failing paths in the upsizing round (which
-met setup), and the SPI output register's clock inverter on the SPI clock
-mux's own net (which took that register off the top of the tree in `shift`).
-A clean `make signoff` of 8fb700b stopped in the ECO: OpenROAD aborted in the
-upsizing round's hold repair (DRT-0073) on an unlegalized driver buffer.
-Commit 38fbb3e legalizes each round's new cells before its hold repair, and
-**no full pass or clean checkout has run the flow of the current commit**. The
-polish round (-0.91 ns) and a skew-round trial (-0.86 ns) lost setup, the
-latter through a hold delay cell left at the driver end of a long net, and the
-stage dropped them; the skew round is off again. With hold repair's new delay
-cells moved to their loads (87f1ad4), the polish round alone on the sixth
-pass's final database left 1 open item in the ECO's timing against 7 (setup
-+0.05 ns, hold +0.07 ns at fast, skew 0.580 ns in the ECO's reading), which
-the stage's old rule dropped for 0.06 ns of setup; 8aba793 keeps such a round.
-Sign-off judged that database as above. The fifth full pass
-([runs/signoff_6_clean_checkout.rst](runs/signoff_6_clean_checkout.rst)) is
-the last `make signoff` that ran from a clean checkout to the end.
-
-Closed: everything in the table marked met. Open: the rows marked open.
+Closed: every target in the table (all marked met or recorded). Open: no target; the
+known weaknesses below stand.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bench on RTL, 12 runs | every run passes | 16 of 16 items | ce6f631, sixth pass | met |
-| Full-rate voting | >= 500 words per 1,000 cycles | 500 | ce6f631, sixth pass (`bench_words_per_kcycle`) | met |
-| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | ce6f631, sixth pass (`bench_latency_cycles`) | met |
-| RTL coverage | 90% of lines and branches | passed | ce6f631, sixth pass | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | passed, survivors in doc/verification.rst | ce6f631, sixth pass | met |
-| Gate-level bench | synthesized and final netlists | 24 of 24 items | ce6f631, sixth pass | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | ce6f631, sixth pass | met |
-| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | ce6f631, sixth pass | met |
-| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | ce6f631, sixth pass (`make signoff-checks`) | met |
-| Setup, all modes and corners | >= 0 | met: +0.046 ns at slow in `func` and `bist`, +0.460 ns in `shift`, +3.90 ns at typical, +4.67 ns at fast. Sixth pass +0.109 ns; fifth full pass -0.448 ns | 87f1ad4 polish trial on the sixth pass's final database; ce6f631, sixth pass; f738e53, fifth full pass | met |
-| Hold, all modes and corners | >= 0 | met: +0.069 ns at fast, +0.141 ns typical, +0.186 ns slow. Sixth pass: -0.040 ns at fast (1 endpoint) | 87f1ad4 polish trial; ce6f631, sixth pass | met |
-| Clock-pin slew | <= 150 ps at typical | 85.3 ps, none over. f9959ed: 228 ps on 19 pins | 87f1ad4 polish trial; f9959ed, clone build | met |
-| Port skew | within the window of the mean | 0.28 ns at slow in `func` (0.5 allowed), 0.28 of 1.2 ns in `shift` | 87f1ad4 polish trial | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.157 / 0.552 ns in `func`, `shift` and `bist`; typical 1.982 / 0.353, fast 1.310 / 0.243 ns. Sixth pass 3.213 / 0.610 ns; fifth full pass 0.546 / 0.624 ns (`func` / `shift`) | 87f1ad4 polish trial (`make signoff-checks`); ce6f631, sixth pass; f738e53, fifth full pass | met |
-| Slew, capacitance, fanout | none over | 1 slew pin at slow in every mode (bank 0 `B_DIN[19]`, 0.5954 against 0.5952 ns); no capacitance or fanout pin. Sixth pass: 4 slew and 1 capacitance pin at slow | 87f1ad4 polish trial; ce6f631, sixth pass | open |
-| Antennas | none | 0 nets | 87f1ad4 polish trial; ce6f631, sixth pass | met |
-| Routing rules | none | 0 router violations, 0 opens of 43,910 nets, 0 shorts | 87f1ad4 polish trial | met |
-| Virus power, typical | recorded | 218.5 mW on the polish trial and the sixth pass (macros 90.7, pads 77.5, clock 23.8, logic 15.5, registers 11.0 on the sixth); 218.4 mW on the fifth full pass, 221.2 mW on the fourth | 87f1ad4 polish trial; ce6f631, sixth pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.528% (18.3 mV), VSS 1.241% (14.9 mV); sixth and fifth passes VDD 1.528%, fourth 1.584% | 87f1ad4 polish trial; ce6f631, sixth pass | met, 0.07 points of margin |
-| Density | deck's limits | no window under or over its limit | ce6f631, sixth pass | met |
-| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | 87f1ad4 polish trial; ce6f631, sixth pass | met, extra rules outside the command |
-| LVS | match | 26 of 26 items | 87f1ad4 polish trial; ce6f631, sixth pass | met |
-| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | 87f1ad4 polish trial; ce6f631, sixth pass (`make signoff-checks`) | met |
-| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | 87f1ad4 polish trial; ce6f631, sixth pass (`make signoff-checks`) | met |
-| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | ce6f631, sixth pass | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed. Sixth pass: SIGNOFF OPEN | ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Full-rate voting | >= 500 words per 1,000 cycles | 500 | ce9556b, seventh pass (sign-off run of a195068) (`bench_words_per_kcycle`) | met |
+| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | ce9556b, seventh pass (sign-off run of a195068) (`bench_latency_cycles`) | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 80%, survivors in doc/verification.rst | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Gate-level bench | synthesized and final netlists | 24 of 24 items | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | ce9556b, seventh pass (`make signoff-checks`) | met |
+| Setup, all modes and corners | >= 0 | +0.171 ns at slow in `func` and `bist`, +0.334 ns in `shift`, +3.95 ns at typical, +4.56 ns at fast. Sixth pass +0.109 ns; fifth full pass -0.448 ns | ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass; f738e53, fifth full pass | met |
+| Hold, all modes and corners | >= 0 | +0.068 ns at fast, +0.132 ns typical, +0.169 ns slow. Sixth pass: -0.040 ns at fast (1 endpoint) | ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
+| Clock-pin slew | <= 150 ps at typical | 84.7 ps, none over. f9959ed: 228 ps on 19 pins | ce9556b, seventh pass (sign-off run of a195068); f9959ed, clone build | met |
+| Port skew | within the window of the mean | 0.278 ns | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.163 / 0.543 ns in `func` and `bist`, 3.167 / 0.547 ns in `shift`; typical 1.989 / 0.347, fast 1.325 / 0.246 ns. Sixth pass 3.213 / 0.610 ns | ce9556b, seventh pass (`make signoff-checks`); ce6f631, sixth pass | met |
+| Slew, capacitance, fanout | none over | none over in any mode or corner. Sixth pass: 4 slew and 1 capacitance pin at slow | ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
+| Antennas | none | 0 nets | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Routing rules | none | 6 of 6 items, 0 router violations | ce9556b, seventh pass (sign-off run of a195068) | met |
+| Virus power, typical | recorded | 218.45 mW (macros 90.7, pads 77.5, clock 23.8, logic 15.5, registers 11.0); 218.4 mW on the fifth full pass, 221.2 mW on the fourth | ce9556b, seventh pass (sign-off run of a195068); f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.33 mV), VSS 1.24% (14.91 mV); sixth and fifth passes VDD 1.528%, fourth 1.584% | ce9556b, seventh pass (sign-off run of a195068); ce9556b, seventh pass (`make signoff-checks`) | met, 0.07 points of margin |
+| Density | deck's limits | no window under or over its limit | ce9556b, seventh pass (sign-off run of a195068) | met |
+| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | ce9556b, seventh pass (sign-off run of a195068) | met, extra rules outside the command |
+| LVS | match | 26 of 26 items | ce9556b, seventh pass (sign-off run of a195068) | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | ce9556b, seventh pass (`make signoff-checks`) | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | ce9556b, seventh pass (`make signoff-checks`) | met |
+| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | ce9556b, seventh pass (sign-off run of a195068) | met |
 
 ## Known weaknesses
 
@@ -151,35 +131,35 @@ Closed: everything in the table marked met. Open: the rows marked open.
   nothing but the 906 Pad.fR markers at the kit's pads
   (runs/signoff_2_clean_checkout.rst); that hand run is not the sign-off
   command's verdict.
-- Setup met on the sixth pass only through the ECO's upsizing round with its
-  driver buffers on slow outputs, and with +0.109 ns of margin at slow (the
-  `track_status` registers from the count registers). The fifth pass's misses
-  (-0.448 ns) were the corridor's stage-1 registers behind a fanout tree of six
-  `sg13g2_buf_1` from the placement stage, and the peak finder's
-  `track_status` registers behind an `sg13g2_a21oi_2` on 0.31 pF whose loads
-  sat 440 um away (runs/signoff_6_clean_checkout.rst,
+- Setup closes only through the ECO, with +0.171 ns of margin at slow on the
+  seventh pass: its upsizing round left -0.10 ns from the peak finder's
+  `early_q[5]` register (an `sg13g2_sdfrbpq_1` on 0.318 pF) to the
+  `track_status` registers, and the first polish round's driver buffer mended
+  it. The fifth pass's misses (-0.448 ns) were the corridor's stage-1 registers
+  behind a fanout tree of six `sg13g2_buf_1` from the placement stage, and the
+  peak finder's `track_status` registers behind an `sg13g2_a21oi_2` on 0.31 pF
+  whose loads sat 440 um away (runs/signoff_6_clean_checkout.rst,
   runs/flow_11_eco_steps.rst); the placement stage still builds such trees and
   places such gates, and the ECO mends them after routing.
-- The current commit's flow has not run end to end. The sixth pass ran the ECO
-  of ce6f631; commit 38fbb3e then put legalization and pin access before every
-  round's hold repair, after a clean checkout of 8fb700b stopped in the ECO
-  (OpenROAD aborted with DRT-0073 in hold repair, an error thrown in a worker
-  thread that the stage cannot catch); 87f1ad4 moves hold repair's new delay
-  cells to their loads, and 8aba793 keeps a round whose setup stays met. Each
-  changes what the rounds do; they ran only in trials of single rounds on the
-  sixth pass's final database (runs/flow_12_sixth_pass_eco.rst).
-  The sixth pass's stages through routing were copied from the fifth pass, not
-  run again (a clean checkout made the same routed database, MD5 compared).
-- The ECO's rounds after the upsizing round lose setup: on the sixth pass the
-  polish round read -0.91 ns and a skew round -0.86 ns, and the stage dropped
-  both. In the skew round's case the worst path ran through a hold delay cell
-  on 0.21 pF (1.84 ns), after a legalization with every other cell locked had
-  moved a cell by 203.9 um; the polish round's legalization also moved a cell
-  by 203.9 um. With the new delay cells moved to their loads (87f1ad4) the
-  polish round kept setup met and mended the sixth pass's hold miss, the
-  macros' `A_BIST_EN` slew (a `sg13g2_buf_4` 890 um from three macros) and the
-  capacitance pin, but only in a trial of that round alone
-  (runs/flow_12_sixth_pass_eco.rst, runs/signoff_9_polish_trial.rst).
+- The ECO is the longest stage and its outcome turns on small margins: on the
+  seventh pass it took 265 minutes (beside other runs) and needed the second
+  polish round that ce9556b allows, since the first left one register output
+  at 317.9 fF against 300 fF. Each polish round reroutes the nets it changes,
+  and rerouting moves the capacitance of neighbouring nets by 1 to 20 fF, so a
+  round can leave a pin newly over a limit (runs/flow_13_polish_margins.rst).
+  The near-limit rule for macro inputs (21c7e8e) uses one threshold, 0.565 ns,
+  for every input, though `A_BIST_EN` and `A_DLY` have a 1 ns limit; in a trial
+  of a second polish round it put a second `sg13g2_buf_8` beside the one that
+  drives the buffer macros' `A_BIST_EN` and left those pins at 1.27 ns (the
+  stage dropped that round). The fix tried for it (ea4d4f0: limits by pin,
+  a capacitance margin, repeaters at the loads) lost setup and hold in its one
+  trial and was reverted.
+- Polish and skew rounds have lost setup before: on the sixth pass the polish
+  round read -0.91 ns and a skew round -0.86 ns, and the stage dropped both,
+  the latter through a hold delay cell on 0.21 pF (1.84 ns) after a
+  legalization had moved a cell by 203.9 um. Since 87f1ad4 moves hold repair's
+  new delay cells to their loads, the polish rounds of the seventh pass kept
+  setup met (+0.13 and +0.17 ns in the ECO's timing). The skew round is off.
 - The stages before the ECO estimate wires without the sign-off command's
   capacitance scale (1.12 at slow): on the fifth pass the routed database read
   -2.04 ns in the ECO's timing where global routing had read -0.30 ns, so the
@@ -193,27 +173,23 @@ Closed: everything in the table marked met. Open: the rows marked open.
   The polish round (driver buffers and hold repair on the extracted result)
   was kept on the ECO rerun of b096fe5 and dropped on the fourth, fifth and
   sixth passes, each time for setup (on the fifth -0.62 ns against -0.45 ns,
-  on the sixth -0.91 ns against +0.11 ns). The ECO took 110 to 154 minutes a
-  run.
+  on the sixth -0.91 ns against +0.11 ns), and kept twice on the seventh. The
+  ECO took 110 to 154 minutes a run up to the sixth pass, 265 on the seventh.
 - The SPI request fields into `rx_clk` are bounded at 15 ns on the argument of
   doc/constraints.rst (two `rx_clk` periods after the toggle's arrival, less
   5 ns); no simulation checks that margin. With the longer bound the placement
   stage left the path longer (15.4 ns routed on the working build of
   runs/flow_10_keep_stage.rst; 13.4 ns after the fourth pass's ECO, in its
   own timing).
-- The own clock report's skew has little margin: 0.552 ns at slow on the
-  polish trial, and 0.610 ns on the sixth pass in all three modes (limit
-  0.6 ns), from the peak finder's entry-table registers
-  behind their gate copies (3.213 ns) to the buffer's `din` registers
-  (2.603 ns). The ECO's rounds lengthened a few clock nets when they rerouted
-  their neighbours (those registers went from 3.309 to 3.373 ns in the ECO's
-  timing against the fifth pass). The SPI output register, clocked by the fall
-  of `rx_clk`, which leaves the pad 0.58 ns later than the rise at slow, was
-  the latest sink in `shift` up to the fifth pass (0.624 ns); with its inverter
-  on the SPI clock mux's own net it is no longer among the five latest. The
-  skew round (a buffer stage on the early registers) reached 0.561 ns in the
-  ECO's timing but lost setup (above) and is off; the polish trial's 0.552 ns
-  came from its rerouting, not from a round aimed at the skew.
+- The own clock report's skew has little margin: 0.547 ns at slow in `shift`
+  on the seventh pass (limit 0.6 ns), 0.595 ns on trial 12 of
+  runs/flow_13_polish_margins.rst and 0.610 ns on the sixth pass, from the peak
+  finder's entry-table registers behind their gate copies to the buffer's
+  `din` and select registers. The ECO's rounds lengthen a few clock nets when
+  they reroute their neighbours, so the skew moves by a few tens of
+  picoseconds from run to run. The skew round (a buffer stage on the early
+  registers) reached 0.561 ns in the ECO's timing on the sixth pass but lost
+  setup and is off.
 - The placement stage's repair builds fanout trees of `sg13g2_buf_1` up to ten
   levels deep (the vote unit's row address); these trees carried the worst setup
   paths of earlier ECO trials.
@@ -225,9 +201,9 @@ Closed: everything in the table marked met. Open: the rows marked open.
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
-- The static drop on VDD is 1.528% against 1.6% on the sixth and fifth
-  passes (1.584% on the fourth, 1.55% on the third), with no change to the
-  grid since the first full pass: 0.07 points of margin at 218.5 mW.
+- The static drop on VDD is 1.527% against 1.6% on the seventh pass and
+  1.528% on the sixth and fifth passes (1.584% on the fourth, 1.55% on the third), with no change to the
+  grid since the first full pass: 0.07 points of margin at 218.45 mW.
 - The own clock report and the sign-off command measure the tree differently
   (the own report takes the latest and earliest arrival over every register and
   macro clock pin at one corner; the command judges clock-pin slew and the
@@ -247,7 +223,10 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit 49ba457 with an empty HOME it passed (7 of 7 steps) in 219 seconds on 15 cores.
+placed database. In a fresh clone of commit ea4d4f0 (whose tested files are those of the
+current commit: it differs in the ECO script, which CI does not run, and in records) with an
+empty HOME it passed (7 of 7 steps) in 464 seconds on 15 cores, beside two ECO runs; in a
+fresh clone of 49ba457, on an idle machine, in 219 seconds.
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
@@ -256,16 +235,15 @@ for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
 `make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
 
-The last `make signoff` to run from a clean checkout to the end was the fifth
-full pass: a clean checkout of 8fb700b reached the ECO in 53 minutes and
-stopped there (above), and the sixth pass ran the ECO, finish, views, the
-sign-off command and the own checks on copied routed stages in 200 minutes
-(ECO 154, sign-off command 29). On the fifth full pass (commit f738e53, ECO
-script of d237bb6) `make signoff` took 241.5 minutes from a clean checkout on 15 cores, with ECO trials beside it
-for most of its ECO: 208 to the hand-off views (detailed routing 41 and the ECO
-143 of them), then the sign-off command 28.5 and the own checks 5. On the
-fourth full pass (commit cc0d983) it took 212 minutes, on the third (b85404a)
-137.
+The last `make signoff` from a clean checkout is the seventh full pass
+(ce9556b): 377.5 minutes on 15 cores, with two or three ECO trials, a CI run
+and a second sign-off run beside it for most of that time: synthesis to
+global routing 11, detailed routing 36, the ECO 265, finish 9, views 3, then
+the sign-off command about 46 and the own checks about 7. It exited with
+status 2 only because that sign-off run failed on the pending row that
+a195068 then removed (above). On the fifth full pass (commit f738e53)
+`make signoff` took 241.5 minutes (ECO 143), on the fourth (cc0d983) 212, on
+the third (b85404a) 137.
 
 The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang,
