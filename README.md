@@ -223,10 +223,8 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit ea4d4f0 (whose tested files are those of the
-current commit: it differs in the ECO script, which CI does not run, and in records) with an
-empty HOME it passed (7 of 7 steps) in 464 seconds on 15 cores, beside two ECO runs; in a
-fresh clone of 49ba457, on an idle machine, in 219 seconds.
+placed database. In a fresh clone of commit 034a18b with an empty HOME it passed (7 of 7
+steps) in 256 seconds on 15 cores (219 seconds for 49ba457).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
