@@ -97,7 +97,7 @@ ci:
 	scripts/ci.sh
 
 # The project's own sign-off checks on the final database, netlist and GDS
-.PHONY: signoff-checks scan-shift clock-report check-tm2 xcheck-netlist
+.PHONY: signoff-checks scan-shift clock-report check-trunk check-tm2 xcheck-netlist
 signoff-checks:
 	SPEF=$(B)/views/htt_chip_%c.spef scripts/signoff_checks.sh $(B)/final.odb "" $(B)/final.gds
 
@@ -106,6 +106,13 @@ scan-shift: place
 
 clock-report:
 	CLOCK_DB=$(B)/final.odb openroad -no_splash -exit -threads 4 scripts/clock_report.tcl
+
+# The second run asks for the trunk on Metal3 and must fail
+check-trunk:
+	TRUNK_DB=$(B)/final.odb openroad -no_splash -exit -threads 1 scripts/check_trunk.tcl
+	! TRUNK_DB=$(B)/final.odb TRUNK_LAYER=Metal3 openroad -no_splash -exit -threads 1 scripts/check_trunk.tcl \
+	  > $(B)/check_trunk_wrong_layer.log 2>&1
+	grep FAIL $(B)/check_trunk_wrong_layer.log
 
 check-tm2:
 	$(PYTHON_EXE) tests/cases/check_tm2_case.py build/checks/tm2_case

@@ -73,4 +73,84 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build/grt.paths.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $build/grt.paths.rpt
 
+# Hold the clock trunk to Metal5, as the floorplan puts it
+# Global routing gives the trunk's nets whatever layers have room (the sixth and seventh passes
+# routed one 767 um stage on Metal3 and the other on Metal5), and the layer range that
+# set_routing_layers -clock sets would bind every clock net that drives no register, about
+# 3,500 nets. The detailed router follows each net's route guides, so the trunk's guides are
+# replaced here: one run on Metal5 along the driver's gcell row and, where the load sits in
+# another row (the pad's pin is about 50 um below the trunk buffers), one run on Metal4 in the
+# load's column. The router adds the via stacks down to the pins. The trunk's double-width
+# rule (flow/tree.tcl) applies on both layers. scripts/clock_report.tcl measures the result.
+set trunk_layer Metal5
+set trunk_jog_layer Metal4
+
+proc gcell_index {lines coordinate} {
+  set index 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] > $coordinate} {
+      break
+    }
+    set index $i
+  }
+  return $index
+}
+proc gcell_span {lines first last limit} {
+  set low [lindex $lines $first]
+  set high [expr {$last + 1 < [llength $lines] ? [lindex $lines [expr {$last + 1}]] : $limit}]
+  list $low $high
+}
+proc guide_trunk {horizontal vertical} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set h_layer [$tech findLayer $horizontal]
+  set v_layer [$tech findLayer $vertical]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clk_trunk_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      switch [$iterm getIoType] {
+        OUTPUT {lappend driver $iterm}
+        INPUT {lappend loads $iterm}
+      }
+    }
+    if {[llength $driver] != 1 || [llength $loads] != 1} {
+      puts "ERROR: trunk net [$net getName] has [llength $driver] drivers and [llength $loads] loads, not one each"
+      exit 1
+    }
+    set cells {}
+    foreach iterm [concat $driver $loads] {
+      set box [$iterm getBBox]
+      lappend cells [gcell_index $xs [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [gcell_index $ys [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign $cells i0 j0 i1 j1
+    $net clearGuides
+    lassign [gcell_span $xs [expr {min($i0, $i1)}] [expr {max($i0, $i1)}] [$die xMax]] x0 x1
+    lassign [gcell_span $ys $j0 $j0 [$die yMax]] y0 y1
+    odb::dbGuide_create $net $h_layer $h_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    if {$j1 != $j0} {
+      lassign [gcell_span $xs $i1 $i1 [$die xMax]] x0 x1
+      lassign [gcell_span $ys [expr {min($j0, $j1)}] [expr {max($j0, $j1)}] [$die yMax]] y0 y1
+      odb::dbGuide_create $net $v_layer $v_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    puts "trunk guide: [$net getName] on $horizontal from gcell ($i0, $j0) to ($i1, $j1)"
+    incr count
+  }
+  if {$count == 0} {
+    puts "ERROR: no trunk buffer found"
+    exit 1
+  }
+}
+guide_trunk $trunk_layer $trunk_jog_layer
+
 write_db $build/grt.odb

@@ -61,6 +61,16 @@ else
 fi
 result clock_tree "$verdict" "$figure"
 
+# The clock trunk on Metal5 under its double-width rule
+echo "signoff_checks: clock trunk on $database (log $logs/check_trunk.log)"
+if TRUNK_DB=$database openroad -no_splash -exit -threads 1 scripts/check_trunk.tcl > "$logs/check_trunk.log" 2>&1; then
+  verdict=PASS
+else
+  verdict=FAIL
+fi
+figure=$(grep '^check_trunk:' "$logs/check_trunk.log" | tail -1 | sed 's/^check_trunk: [A-Z]*, //')
+result clock_trunk "$verdict" "${figure:-$(tail -1 "$logs/check_trunk.log")}"
+
 # Wide TopMetal2 spacing
 echo "signoff_checks: TopMetal2 spacing on $gds (log $logs/check_tm2.log)"
 if "${PYTHON_EXE:-python3}" scripts/check_tm2.py "$gds" > "$logs/check_tm2.log" 2>&1; then
