@@ -27,6 +27,8 @@ scan_shift    ``scripts/scan_shift.sh``        final netlist                    
                                                                                   delay and flushes 0110
 clock_tree    ``scripts/clock_report.tcl``     final database and SPEF            insertion delay, skew and clock slew
                                                                                   are in limit at every corner and mode
+clock_trunk   ``scripts/check_trunk.tcl``      final database                     every trunk net has its non-default
+                                                                                  rule and runs on Metal5
 tm2_spacing   ``scripts/check_tm2.py``         final GDS                          no TM2.bR violation
 ir_map        ``scripts/ir_map.py``            voltage files of the sign-off run  a map and hot-spot list for each rail
 reset_xcheck  ``scripts/reset_xcheck.sh``      final netlist                      no control output is unknown after
@@ -112,6 +114,28 @@ one run. The script prints the five latest and earliest sinks and the five
 worst slews, and writes ``build/checks/clock/summary.txt`` with a row for each
 corner and mode.
 
+Clock trunk
+-----------
+
+``scripts/check_trunk.tcl`` runs in OpenROAD on a routed database (``TRUNK_DB``,
+default ``build/flow/final.odb``) and checks that the ``rx_clk`` trunk, from the
+west pad to the core centre, runs on Metal5 (``TRUNK_LAYER``) under its
+double-width rule. The trunk's nets are the nets into the trunk buffers
+(``clk_trunk_*``, placed by ``flow/tree.tcl``). For each it reads the routed
+wire, sums the length on each layer, and fails where the net has no
+non-default rule or carries more than 15 um on a horizontal layer other than
+the trunk layer (two gcells of 7.2 um, one at each pin, where the router lands
+its via stack). Vertical runs on Metal4, where the pad's pin sits below the
+trunk's row, are allowed. It prints the length by layer of every trunk net and
+the trunk layer's share of the total.
+
+.. code-block:: text
+
+   make check-trunk
+
+The target runs the check, then runs it again with ``TRUNK_LAYER=Metal3`` and
+requires that second run to fail.
+
 TopMetal2 spacing
 -----------------
 
@@ -179,6 +203,11 @@ clock_report.tcl   a tree that ``clock_tree_synthesis`` built        skew 1.62 n
                    pins 1.6 ns early
 clock_report.tcl   ``CLOCK_SDC=tests/cases/clock_report_slew.sdc``,  224 tree pins over the limit
                    a 0.3 ns clock-path transition limit
+check_trunk.tcl    the final database of the seventh full pass, on   FAIL: 755 of 1,689 um on Metal5; one
+                   commit ce9556b, before the trunk's guides         stage 767 um on Metal3, the pad's net
+                                                                     85 um on Metal3
+check_trunk.tcl    ``TRUNK_LAYER=Metal3`` (``make check-trunk``)     fails on every trunk net that runs on
+                                                                     Metal5
 check_tm2.py       ``tests/cases/check_tm2_case.py`` writes          the allowed layout passes, the other
                    two GDS files to ``build/checks/tm2_case``        has exactly 1 violation (4.00 um over
                                                                      120 um)
