@@ -81,7 +81,11 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >>
 # replaced here: one run on Metal5 along the driver's gcell row and, where the load sits in
 # another row (the pad's pin is about 50 um below the trunk buffers), one run on Metal4 in the
 # load's column. The router adds the via stacks down to the pins. The trunk's double-width
-# rule (flow/tree.tcl) applies on both layers. scripts/clock_report.tcl measures the result.
+# rule (flow/tree.tcl) applies on both layers. scripts/check_trunk.tcl measures the result.
+# Off (0) in the committed flow: the trial that held the trunk this way (runs/flow_14_trunk_metal5.rst)
+# routed it on Metal5, but its ECO left one macro input's slew and four register outputs'
+# capacitance over their limits at slow, where the flow without the guides is signed off.
+set trunk_guides 0
 set trunk_layer Metal5
 set trunk_jog_layer Metal4
 
@@ -151,6 +155,10 @@ proc guide_trunk {horizontal vertical} {
     exit 1
   }
 }
-guide_trunk $trunk_layer $trunk_jog_layer
+if {$trunk_guides} {
+  guide_trunk $trunk_layer $trunk_jog_layer
+} else {
+  puts "trunk guide: off, the trunk keeps the layers that global routing gave it"
+}
 
 write_db $build/grt.odb

@@ -318,6 +318,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_11_seventh_pass
+   * - trial 16: the trunk held to Metal5 by its route guides, stages up to the tree from the seventh pass (ECO rounds full, upsizing; polish dropped)
+     - sign-off (SIGNOFF FAIL: electrical, 1 slew and 4 capacitance pins at slow)
+     - +0.054 (sign-off)
+     - 0 (sign-off)
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - flow_14_trunk_metal5
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -60,7 +60,7 @@ small for the pads and bank rows:
 
 ## Status
 
-The design is **signed off**: `SIGNOFF PASS htt: 28 passed; not applicable:
+The design is **signed off** by the sign-off command: `SIGNOFF PASS htt: 28 passed; not applicable:
 lock, frozen, rebuilt, levels, faults, record`, on the seventh full pass
 ([runs/signoff_11_seventh_pass.rst](runs/signoff_11_seventh_pass.rst)).
 `make signoff` ran from a clean checkout to the filled GDS, the hand-off views,
@@ -77,7 +77,8 @@ a pending row with nothing failing under it (no slew, capacitance or fanout pin
 was over anywhere). Commit a195068 removed the row, leaving `signoff/pending`
 empty, and the whole command, run again on the same build, passed. Setup
 +0.171 ns and hold +0.068 ns at worst; clock-pin slew 84.7 ps; every own check
-passes (own clock skew 0.547 ns at slow against 0.6 ns); DRC 0 markers from the
+of that pass passes (own clock skew 0.547 ns at slow against 0.6 ns), while the
+trunk check added since fails on its layout (below); DRC 0 markers from the
 kit's deck, LVS 26 of 26; virus power 218.45 mW at typical; static drop VDD
 1.527% against 1.6%. The kit's extra DRC rules are left out, as the command
 does at a design of this size (see Known weaknesses).
@@ -89,8 +90,24 @@ sixth pass is in [runs/signoff_8_sixth_pass.rst](runs/signoff_8_sixth_pass.rst)
 and the polish trial of 87f1ad4 in
 [runs/signoff_9_polish_trial.rst](runs/signoff_9_polish_trial.rst).
 
-Closed: every target in the table (all marked met or recorded). Open: no target; the
-known weaknesses below stand.
+The trunk on Metal5 is open. The plan puts the `rx_clk` trunk, from the west pad
+to the core centre, on Metal5 with a double-width rule; the signed-off layout
+carries the rule, but global routing ran one 767 um stage and the pad's net on
+Metal3. The own check `clock_trunk` (`scripts/check_trunk.tcl`, in `make
+signoff-checks` since f600a15) fails on that layout, 755 of
+1,689 um on Metal5, and stands in `signoff/pending`. Trial 16
+([runs/flow_14_trunk_metal5.rst](runs/flow_14_trunk_metal5.rst)) held the trunk
+to Metal5 by its route guides (1,620 of 1,683 um, the check passing), with
+timing met at sign-off (setup +0.054 ns, hold +0.067 ns, own skew 0.575 ns), but
+its ECO left 1 slew pin (`A_BIST_ADDR[7]` of buffer memory 1, 0.6285 ns against
+0.5952 ns) and 4 capacitance pins (up to 315.4 fF against 300 fF) at slow:
+`SIGNOFF FAIL htt: 27 passed; failed: electrical`. The committed flow therefore
+keeps the guides off (`trunk_guides 0` in `flow/grt.tcl`); with them off the
+global-route stage wrote a database identical byte for byte to the seventh
+pass's (the later stages were not run again).
+
+Closed: every target in the table but one (marked met or recorded). Open: the
+trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
@@ -118,6 +135,7 @@ known weaknesses below stand.
 | DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | ce9556b, seventh pass (sign-off run of a195068) | met, extra rules outside the command |
 | LVS | match | 26 of 26 items | ce9556b, seventh pass (sign-off run of a195068) | met |
 | TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | ce9556b, seventh pass (`make signoff-checks`) | met |
+| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | seventh pass: FAIL, 755 of 1,689 um on Metal5 (767.4 um of one stage and 85.4 um of the pad's net on Metal3); trial 16: PASS, 1,620 of 1,683 um, but SIGNOFF FAIL on electrical | ce9556b, seventh pass (`scripts/check_trunk.tcl` on its final database); trial 16 (runs/flow_14_trunk_metal5.rst) | open |
 | Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | ce9556b, seventh pass (`make signoff-checks`) | met |
 | Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | ce9556b, seventh pass (sign-off run of a195068) | met |
 
@@ -196,8 +214,14 @@ known weaknesses below stand.
 - The spine between the bank rows is the most crowded band, and bank 3's vote
   address registers sit 1,000 um from bank 3; keeping each bank's registers
   beside it is a placement change not made.
-- The clock trunk is not held to Metal5 as the plan puts it: its double-width
-  rule covers Metal2 to Metal5 and the router chooses among them.
+- The clock trunk is not held to Metal5 on the signed-off layout (open, above):
+  its double-width rule covers Metal2 to Metal5 and global routing chose
+  Metal3 for one stage. The route guides of trial 16 put it on Metal5, and that
+  routing's ECO missed on 5 slew and capacitance pins, the same kind of
+  near-limit pins that the ECO's small margins leave from run to run (below);
+  they are not traced to the trunk. The guides are written after global
+  routing's repair, so global routing does not count the trunk's Metal5 use
+  (three nets).
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
