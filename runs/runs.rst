@@ -327,6 +327,24 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - flow_14_trunk_metal5
+   * - trial 17: polish rounds that upsize a driver before buffering it, on trial 16's round-2 database (two polish rounds)
+     - ECO polish rounds (no sign-off run; 1 capacitance pin open in the ECO's timing)
+     - +0.05 (ECO)
+     - 0 (ECO)
+     - +0.07 (ECO, fast)
+     - 0
+     - 0
+     - 
+     - flow_15_polish_upsize
+   * - trial 18: the trunk on Metal5 with trial 17's polish rounds and a polish stage, from global routing on (ECO rounds full, upsizing; polish and the polish stage dropped)
+     - polish stage (its database is trial 16's final database)
+     - +0.05 (ECO)
+     - 0 (ECO)
+     - +0.07 (ECO, fast)
+     - 0
+     - 0
+     - 52.9 % (stitched)
+     - flow_16_polish_stage
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -1,0 +1,75 @@
+Trial 18: the trunk on Metal5 with polish rounds that upsize, and a polish stage
+================================================================================
+
+The flow of the branch ``trial-18-polish-stage`` (its commit messages call this run the eighth
+pass) from global routing on: the trunk's route guides on (``flow/grt.tcl`` as in trial 16),
+the ECO's polish rounds upsizing a driver before buffering it (``runs/flow_15_polish_upsize.rst``),
+and, from commit ``9a7e027``, a polish stage after the ECO (``flow/polish.sh``,
+``flow/polish.tcl``) that runs the ECO script's polish round for pins over their own limits
+alone, whose database the finish, the views and the sign-off read (``polish.odb``).
+
+Run
+---
+
+A clone under ``/var/cache`` on 15 cores, from 10:33 UTC on 2026-12-27, its build folder seeded
+with trial 16's stages up to detailed routing (and the stitch stage's ``scan_chains.rpt``).
+``flow/grt.tcl`` of the branch is trial 16's byte for byte, so every input hash matched and
+``stage.sh`` ran nothing before the ECO. The ECO took 208 minutes, beside trial 17 and its
+diagnostic sessions; the polish stage 54 minutes (commit ``9a7e027``; the clone was brought to
+it while the ECO ran, which reads none of the files that it changed).
+
+ECO
+---
+
+The ECO's own timing (every mode and corner in one session, slow capacitance scaled by 1.12);
+"skew" is its reading at slow in ``func``:
+
+=============  ==============  ==========  ============  ==========  ===============
+round          open items      setup WNS   hold WNS      skew        kept
+=============  ==============  ==========  ============  ==========  ===============
+routed         1179            -1.95 ns    -0.11 ns      0.557 ns
+1 full         12              -0.53 ns    +0.07 ns      0.568 ns    yes
+2 upsizing     5               +0.05 ns    +0.07 ns      0.604 ns    yes (final)
+3 polish       4               -0.02 ns    +0.06 ns      0.585 ns    no (setup)
+=============  ==============  ==========  ============  ==========  ===============
+
+Rounds 1 and 2 repeated trial 16's: up to the third round the ECO log matched trial 16's line
+for line but for the lines of run time and memory (2,701 lines), and the final database (round 2's) is identical byte for byte to trial
+16's ``final.odb`` (MD5 compared). Round 3 made the changes that trial 17's first round made on
+the same database read back from its file (the same five drivers upsized, the same two nets
+buffered, 33 nets rerouted), but its routing and extraction came out otherwise: 4 open items
+and -0.02 ns, against 2 and +0.06 ns in trial 17. The stage dropped it, and no polish round
+follows a dropped one. So one ECO round with the same changes gives different routed results
+when it runs on the database held in memory and on the same database read from its file;
+the cause was not traced (the global router's incremental state, which the earlier rounds of
+the same session leave behind, is one candidate).
+
+Polish stage
+------------
+
+On the ECO's final database (5 open items) the stage upsized the five drivers of
+``runs/flow_15_polish_upsize.rst`` (four ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``, one
+``sg13g2_buf_2`` to ``sg13g2_buf_4``) and buffered no net; with hold repair, 28 nets were
+rerouted, with 0 router markers and 0 antenna nets. It read 4 open items and -0.03 ns of setup
+at slow in ``func`` and ``bist`` (skew 0.566 ns) and dropped the round, so ``polish.odb`` is the
+ECO's final database unchanged, that is, trial 16's final database. Which four items stayed
+open was not read.
+
+Verdict
+-------
+
+No sign-off verdict is recorded for this flow here: its ``polish.odb`` is trial 16's final
+database, whose sign-off run failed on ``electrical`` (1 slew and 4 capacitance pins at slow;
+``runs/flow_14_trunk_metal5.rst``). A sign-off run on this build was started after the
+finish and views stages at about 15:05 UTC, to try the branch's renamed inputs
+(``polish.odb``) end to end.
+
+Outcome
+-------
+
+Neither the upsizing polish round inside the ECO nor the polish stage kept a round: each
+lost 0.07 to 0.08 ns of setup at slow from +0.05 ns (their worst paths were not read) and left
+4 items. The five pins that the trunk's routing leaves are 1 to 6% over their limits, and the
+worst setup path has +0.05 ns: a change that reroutes a few dozen nets has moved both by more
+than that margin in every round tried (trials 16, 17 and 18). The branch is not merged; the committed flow stays that of the seventh
+pass, signed off with the trunk partly on Metal3.

@@ -106,6 +106,19 @@ keeps the guides off (`trunk_guides 0` in `flow/grt.tcl`); with them off the
 global-route stage wrote a database identical byte for byte to the seventh
 pass's (the later stages were not run again).
 
+Two more trials tried to close those five pins on the trunk's routing. Trial 17
+([runs/flow_15_polish_upsize.rst](runs/flow_15_polish_upsize.rst)) made the
+ECO's polish round give a driver over its limit the next size up before
+buffering it: on trial 16's round-2 database its first round mended all five
+without losing setup, but its rerouting pushed two near-limit outputs over, and
+after a second round one register output stayed at 305.9 fF. Trial 18
+([runs/flow_16_polish_stage.rst](runs/flow_16_polish_stage.rst)) ran that flow
+from global routing on, with a polish stage after the ECO for pins over their
+own limits alone; both its polish round in the ECO and the polish stage lost
+0.07 to 0.08 ns of setup (from +0.05 ns) with 4 items open, and were dropped,
+so its final database is trial 16's. That flow is kept on the branch
+`trial-18-polish-stage` and not merged.
+
 Closed: every target in the table but one (marked met or recorded). Open: the
 trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
 
@@ -135,7 +148,7 @@ trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
 | DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | ce9556b, seventh pass (sign-off run of a195068) | met, extra rules outside the command |
 | LVS | match | 26 of 26 items | ce9556b, seventh pass (sign-off run of a195068) | met |
 | TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | ce9556b, seventh pass (`make signoff-checks`) | met |
-| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | seventh pass: FAIL, 755 of 1,689 um on Metal5 (767.4 um of one stage and 85.4 um of the pad's net on Metal3); trial 16: PASS, 1,620 of 1,683 um, but SIGNOFF FAIL on electrical | ce9556b, seventh pass (`scripts/check_trunk.tcl` on its final database); trial 16 (runs/flow_14_trunk_metal5.rst) | open |
+| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | seventh pass: FAIL, 755 of 1,689 um on Metal5 (767.4 um of one stage and 85.4 um of the pad's net on Metal3); trial 16: PASS, 1,620 of 1,683 um, but SIGNOFF FAIL on electrical; trials 17 and 18 did not mend its five pins | ce9556b, seventh pass (`scripts/check_trunk.tcl` on its final database); trial 16 (runs/flow_14_trunk_metal5.rst); trials 17 and 18 (runs/flow_15_polish_upsize.rst, runs/flow_16_polish_stage.rst; branch trial-18-polish-stage, 9a7e027) | open |
 | Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | ce9556b, seventh pass (`make signoff-checks`) | met |
 | Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | ce9556b, seventh pass (sign-off run of a195068) | met |
 
@@ -172,6 +185,13 @@ trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
   stage dropped that round). The fix tried for it (ea4d4f0: limits by pin,
   a capacitance margin, repeaters at the loads) lost setup and hold in its one
   trial and was reverted.
+- The same ECO round gives different routed results on the database that the
+  session holds and on the same database read back from its file: trial 18's
+  third round made the same changes as trial 17's first (five drivers upsized,
+  two nets buffered, 33 nets rerouted) and read 4 open items and -0.02 ns
+  against 2 and +0.06 ns (runs/flow_16_polish_stage.rst). The cause was not
+  traced, so a trial of a later round on a saved database does not foretell
+  the stage's own run.
 - Polish and skew rounds have lost setup before: on the sixth pass the polish
   round read -0.91 ns and a skew round -0.86 ns, and the stage dropped both,
   the latter through a hold delay cell on 0.21 pF (1.84 ns) after a
@@ -219,7 +239,9 @@ trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
   Metal3 for one stage. The route guides of trial 16 put it on Metal5, and that
   routing's ECO missed on 5 slew and capacitance pins, the same kind of
   near-limit pins that the ECO's small margins leave from run to run (below);
-  they are not traced to the trunk. The guides are written after global
+  they are not traced to the trunk. Upsizing their drivers (trials 17 and 18)
+  mended them, but every round that rerouted a few dozen nets on that layout
+  lost 0.07 to 0.21 ns of setup from +0.05 ns or pushed other pins over. The guides are written after global
   routing's repair, so global routing does not count the trunk's Metal5 use
   (three nets).
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
