@@ -52,8 +52,12 @@ On the ECO's final database (5 open items) the stage upsized the five drivers of
 ``sg13g2_buf_2`` to ``sg13g2_buf_4``) and buffered no net; with hold repair, 28 nets were
 rerouted, with 0 router markers and 0 antenna nets. It read 4 open items and -0.03 ns of setup
 at slow in ``func`` and ``bist`` (skew 0.566 ns) and dropped the round, so ``polish.odb`` is the
-ECO's final database unchanged, that is, trial 16's final database. Which four items stayed
-open was not read.
+ECO's final database unchanged, that is, trial 16's final database. The four items, read in
+a diagnostic session on the round's database (slow, capacitance scaled by 1.12, the case
+analysis lifted): setup missed in ``func`` and ``bist`` at slow, and two register outputs
+that had been under their limit rose over it, ``u_core.u_buffer.g_ram[0].bist_addr_q[5]_reg/Q``
+at 305.1 fF and ``u_core.u_peak.early_q[5]_reg/Q`` at 304.1 fF (limit 300 fF). The five pins
+that the round upsized were all within their limits.
 
 Verdict
 -------

@@ -269,8 +269,8 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit 5b3ca7a with an empty HOME it passed (7 of 7
-steps) in 322 seconds on 15 cores (256 seconds for 034a18b).
+placed database. In a fresh clone of commit 806efae with an empty HOME it passed (7 of 7
+steps) in 210 seconds on 15 cores (322 seconds for 5b3ca7a).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
