@@ -77,3 +77,12 @@ lost 0.07 to 0.08 ns of setup at slow from +0.05 ns (their worst paths were not 
 worst setup path has +0.05 ns: a change that reroutes a few dozen nets has moved both by more
 than that margin in every round tried (trials 16, 17 and 18). The branch is not merged; the committed flow stays that of the seventh
 pass, signed off with the trunk partly on Metal3.
+
+Not tried
+---------
+
+* A capacitance margin in the ECO's upsizing round (register outputs over about 90% of their
+  limit taking the next size there, before the polish rounds), so that the polish rounds start
+  with fewer pins near a limit.
+* A wider setup margin in the ECO's repair (``eco_setup_margin``, 0.05 ns), so that the
+  worst path keeps more than the 0.07 to 0.21 ns that a polish round's rerouting has cost.
