@@ -62,11 +62,19 @@ that the round upsized were all within their limits.
 Verdict
 -------
 
-No sign-off verdict is recorded for this flow here: its ``polish.odb`` is trial 16's final
-database, whose sign-off run failed on ``electrical`` (1 slew and 4 capacitance pins at slow;
-``runs/flow_14_trunk_metal5.rst``). A sign-off run on this build was started after the
-finish and views stages at about 15:05 UTC, to try the branch's renamed inputs
-(``polish.odb``) end to end.
+Finish and views ran on ``polish.odb`` (trial 16's final database), then ``signoff run
+signoff/htt.toml -j 8 --record --out build/signoff/full`` from 15:03 to 15:45 UTC, with the
+branch's ``signoff/pending`` empty, to try its renamed inputs end to end::
+
+    SIGNOFF FAIL htt (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The same verdict and figures as trial 16's: ``electrical`` failed at slow in every mode on
+1 slew pin (``A_BIST_ADDR[7]`` of buffer memory 1, 0.6285 ns against 0.5952 ns) and 4
+capacitance pins (worst ``u_core.u_regs.request_data[20]_reg/Q`` 315.4 fF against 300 fF);
+setup +0.054 ns, hold +0.067 ns, power 218.4 mW, DRC and LVS passed. ``make
+signoff-checks`` then passed all seven own checks (0 failed): ``clock_trunk`` 1,620 of 1,683 um
+on Metal5, own skew 0.575 ns at slow, ``tm2_spacing`` 0 violations, ``ir_map`` VDD 1.53%, scan
+shift of 4 chains, the reset X check (8,856 cycles), utilization 52.9%.
 
 Outcome
 -------
