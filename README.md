@@ -116,7 +116,8 @@ after a second round one register output stayed at 305.9 fF. Trial 18
 from global routing on, with a polish stage after the ECO for pins over their
 own limits alone; both its polish round in the ECO and the polish stage lost
 0.07 to 0.08 ns of setup (from +0.05 ns) with 4 items open, and were dropped,
-so its final database is trial 16's. That flow is kept on the branch
+so its final database is trial 16's (its sign-off run gave trial 16's verdict,
+and every own check, the trunk check included, passed on it). That flow is kept on the branch
 `trial-18-polish-stage` and not merged.
 
 Closed: every target in the table but one (marked met or recorded). Open: the
