@@ -345,6 +345,24 @@ extraction. Area is the placed cell and macro area over the core.
      - 0
      - 52.9 % (stitched)
      - flow_16_polish_stage
+   * - trial 19: ECO rounds that route the changed nets alone (pin access checked in a session of its own, changed nets' wires off after antenna repair), trunk guides on, from detailed routing on (rounds full, upsizing, polish)
+     - sign-off run stopped (routing misses on two trunk nets)
+     - +0.24 (ECO)
+     - 
+     - 
+     - 0
+     - 0
+     - 52.9 % (stitched)
+     - flow_17_incremental_eco
+   * - trial 20: as trial 19 with a setup margin of 0.15 ns in the ECO (rounds full, upsizing)
+     - sign-off (SIGNOFF FAIL: routing, lvs, parasitics, all on two trunk nets; electrical passed)
+     - +0.241 (sign-off)
+     - 0 (sign-off)
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0 (router); 1 open, 2 minimum-area, 2 shorts at sign-off
+     - 52.9 % (stitched)
+     - flow_17_incremental_eco
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -120,6 +120,21 @@ so its final database is trial 16's (its sign-off run gave trial 16's verdict,
 and every own check, the trunk check included, passed on it). That flow is kept on the branch
 `trial-18-polish-stage` and not merged.
 
+Trials 19 and 20 ([runs/flow_17_incremental_eco.rst](runs/flow_17_incremental_eco.rst))
+found why each polish round cost so much setup: every ECO round routed the whole chip again,
+since the round's pin access check (`pin_access` in the ECO's session) made the detailed router
+drop its incremental mode. With the check in a session of its own and the changed nets' wires
+taken off again after antenna repair, a round routes the changed nets alone; on the trunk's
+Metal5 routing the ECO then ended with no open item and +0.24 ns of setup in its own timing,
+in 44 to 57 minutes instead of 179 to 208. Trial 20's sign-off run passed `electrical` (no
+slew, capacitance or fanout pin over) and timing (setup +0.241 ns, hold +0.062 ns), but failed
+`routing`, `lvs` and `parasitics` on two of the trunk's three nets, which the router had
+reworked although no round changed them (one open, two minimum-area markers, and the pad
+net's pin segments written back at double width, a short with the `rx_clk` pad). Those flows
+are on the branches `trial-19-incremental-eco` and `trial-20-incremental-margin`, not merged;
+their last commits route the trunk's nets again in every round, and were not judged by
+sign-off when this was written.
+
 Closed: every target in the table but one (marked met or recorded). Open: the
 trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
 
@@ -149,7 +164,7 @@ trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
 | DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | ce9556b, seventh pass (sign-off run of a195068) | met, extra rules outside the command |
 | LVS | match | 26 of 26 items | ce9556b, seventh pass (sign-off run of a195068) | met |
 | TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | ce9556b, seventh pass (`make signoff-checks`) | met |
-| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | seventh pass: FAIL, 755 of 1,689 um on Metal5 (767.4 um of one stage and 85.4 um of the pad's net on Metal3); trial 16: PASS, 1,620 of 1,683 um, but SIGNOFF FAIL on electrical; trials 17 and 18 did not mend its five pins | ce9556b, seventh pass (`scripts/check_trunk.tcl` on its final database); trial 16 (runs/flow_14_trunk_metal5.rst); trials 17 and 18 (runs/flow_15_polish_upsize.rst, runs/flow_16_polish_stage.rst; branch trial-18-polish-stage, 9a7e027) | open |
+| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | seventh pass: FAIL, 755 of 1,689 um on Metal5 (767.4 um of one stage and 85.4 um of the pad's net on Metal3); trial 16: PASS, 1,620 of 1,683 um, but SIGNOFF FAIL on electrical; trials 17 and 18 did not mend its five pins; trial 20: electrical passed, but SIGNOFF FAIL on routing, LVS and parasitics of two trunk nets | ce9556b, seventh pass (`scripts/check_trunk.tcl` on its final database); trial 16 (runs/flow_14_trunk_metal5.rst); trials 17 and 18 (runs/flow_15_polish_upsize.rst, runs/flow_16_polish_stage.rst; branch trial-18-polish-stage, 9a7e027); trial 20 (runs/flow_17_incremental_eco.rst; branch trial-20-incremental-margin, 8cafe04) | open |
 | Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | ce9556b, seventh pass (`make signoff-checks`) | met |
 | Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | ce9556b, seventh pass (sign-off run of a195068) | met |
 
@@ -186,13 +201,16 @@ trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
   stage dropped that round). The fix tried for it (ea4d4f0: limits by pin,
   a capacitance margin, repeaters at the loads) lost setup and hold in its one
   trial and was reverted.
-- The same ECO round gives different routed results on the database that the
-  session holds and on the same database read back from its file: trial 18's
-  third round made the same changes as trial 17's first (five drivers upsized,
-  two nets buffered, 33 nets rerouted) and read 4 open items and -0.02 ns
-  against 2 and +0.06 ns (runs/flow_16_polish_stage.rst). The cause was not
-  traced, so a trial of a later round on a saved database does not foretell
-  the stage's own run.
+- Every ECO round of the committed flow routes the whole chip again, not only
+  the nets that it changed: its pin access check (`pin_access` in the ECO's
+  session) makes the detailed router leave its incremental mode. A round that
+  changes a few dozen nets therefore moves the wires of about 20,000 others
+  (trial 18: 19,861 nets), which is why a polish round can lose 0.07 to
+  0.21 ns of setup or push a near-limit pin over, and why the same round gives
+  different results on the held and on the reloaded database. The signed-off
+  seventh pass was built this way. The branches of trials 19 and 20 route the
+  changed nets alone (runs/flow_17_incremental_eco.rst); they are not merged,
+  since their sign-off runs are not clean yet (the trunk's nets, above).
 - Polish and skew rounds have lost setup before: on the sixth pass the polish
   round read -0.91 ns and a skew round -0.86 ns, and the stage dropped both,
   the latter through a hold delay cell on 0.21 pF (1.84 ns) after a
@@ -239,12 +257,18 @@ trunk on Metal5 (own check `clock_trunk`); the known weaknesses below stand.
   its double-width rule covers Metal2 to Metal5 and global routing chose
   Metal3 for one stage. The route guides of trial 16 put it on Metal5, and that
   routing's ECO missed on 5 slew and capacitance pins, the same kind of
-  near-limit pins that the ECO's small margins leave from run to run (below);
-  they are not traced to the trunk. Upsizing their drivers (trials 17 and 18)
-  mended them, but every round that rerouted a few dozen nets on that layout
-  lost 0.07 to 0.21 ns of setup from +0.05 ns or pushed other pins over. The guides are written after global
-  routing's repair, so global routing does not count the trunk's Metal5 use
-  (three nets).
+  near-limit pins that the full reroute of every ECO round leaves from run to
+  run (above); they are not traced to the trunk. With rounds that route the
+  changed nets alone (trials 19 and 20) those pins closed, but the router
+  reworked two trunk nets that no round had changed, and the sign-off command
+  found an open, two minimum-area markers and a short with the `rx_clk` pad on
+  them. The guides are written after global routing's repair, so global
+  routing does not count the trunk's Metal5 use (three nets).
+- On the branches of trials 19 and 20, the ECO's session left a global-routing
+  congestion report (one gcell over its capacity by one track) under a file
+  name of unreadable characters in the folder that it ran from, twice in each
+  run; the call that wrote it was not traced, and the committed flow has not
+  been seen to do so.
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
