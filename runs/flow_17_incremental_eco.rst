@@ -139,4 +139,4 @@ Next
 
 The branches now route the trunk's three nets again in every round, as the full reroutes did
 (``02e62f1`` on trial 19's branch, ``6d6e04d`` on trial 20's), and both were started again from
-the routed database at 20:01 UTC. RESULT
+the routed database at 20:01 UTC.
