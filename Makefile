@@ -54,7 +54,7 @@ route: cts
 	THREADS=8 $(STAGE) route openroad flow/route.tcl $(B)/grt.odb $(SDC_FILES)
 
 eco: route
-	STAGE_OUTPUT=$(B)/final.odb $(STAGE) eco openroad flow/eco.tcl $(B)/route.odb flow/extract.tcl $(SDC_FILES)
+	STAGE_OUTPUT=$(B)/final.odb $(STAGE) eco openroad flow/eco.tcl $(B)/route.odb flow/extract.tcl flow/access.tcl $(SDC_FILES)
 
 finish: eco
 	STAGE_OUTPUT=$(B)/final.gds $(STAGE) finish sh flow/finish.sh $(B)/final.odb flow/finish.tcl flow/fill.py flow/stream.py

@@ -19,7 +19,10 @@ set eco_clock_upsize {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 # Margins of the repair, in percent of the limits and in ns
 set eco_slew_margin 10
 set eco_cap_margin 15
-set eco_setup_margin 0.05
+# The setup margin is 0.15 ns rather than 0.05 ns, so that the worst path keeps room for the
+# polish rounds: on trial 16's routing each polish round, rerouting the whole chip, cost the worst
+# path 0.07 to 0.21 ns from +0.05 ns (runs/flow_16_polish_stage.rst).
+set eco_setup_margin 0.15
 # Hold margin of the change's repair: with the flow's 0.05 ns, the stage of 992591c left one macro
 # input at -0.003 ns at fast once its nets were rerouted and extracted
 set eco_hold_margin 0.08
@@ -188,7 +191,7 @@ proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
   }
   lsort $pins
 }
@@ -225,19 +228,27 @@ proc legalize_changed {masters} {
 # A change's detailed routing stopped with DRT-1231 on an upsized clock buffer whose output pin
 # had no access point where the legalizer had put it. A resized cell with such a pin goes back to
 # its old master, and a new cell moves along its row; the check then runs again.
+# The check runs in a session of its own (flow/access.tcl) on a copy of the database, since
+# pin_access in this session made the round's detailed_route reroute every net of the chip.
+set access_script [file dirname [info script]]/access.tcl
 proc fix_pin_access {masters} {
   set dbu [$::block getDbUnitsPerMicron]
+  set db $::build/eco_access.odb
   for {set try 1} {$try <= $::eco_access_tries} {incr try} {
-    utl::redirectStringBegin
-    set failed [catch {pin_access} error]
-    set text [utl::redirectStringEnd]
-    if {!$failed} {
+    write_db $db
+    set ::env(ACCESS_DB) $db
+    set failed [catch {exec openroad -no_splash -exit -threads $::thread_count $::access_script >& $db.log}]
+    set file [open $db.log]
+    set text [read $file]
+    close $file
+    if {!$failed && [regexp {access: every pin has an access point} $text]} {
       puts "eco: every pin has an access point"
+      file delete $db
       return
     }
     if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       puts $text
-      puts "ERROR: pin access failed: $error"
+      puts "ERROR: pin access failed, see $db.log"
       exit 1
     }
     set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -1135,6 +1146,68 @@ proc full_repair {round masters} {
   repair_hold $masters
 }
 
+# Detailed routing of the changed nets, with the routing stage's antenna repair after it
+# The router keeps the routed nets and routes the rest (its incremental mode). It can stop on a
+# pin of an untouched cell that has no access point beside the kept wires (DRT-1231: two scan
+# inputs, u_core.bist_fail_addr[7]_reg/SCD and u_core.u_peak.entry_table[1154]_reg/SCD, in the
+# first round of trial 19): the wires of every signal net on that cell, clock pins aside, are
+# taken off and the router runs again, up to eco_access_tries times, and then on every net.
+proc eco_detailed_route {drc_report} {
+  for {set try 1} {$try <= $::eco_access_tries} {incr try} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} error]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$pins eq ""} {
+      error $error
+    }
+    set cleared 0
+    foreach {match pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "no cell $name for the pin $pin without access"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] eq "CLOCK"
+            || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "eco: [expr {[llength $pins] / 2}] pins without access point, wires of $cleared nets on their cells taken off, try $try"
+  }
+  # Last resort: pin access in this session, after which the router routes every net again, as
+  # every ECO round did before the check moved to a session of its own
+  puts "eco: pins without access point after $::eco_access_tries tries, every net is routed again"
+  pin_access
+  detailed_route -output_drc $drc_report -verbose 1
+}
+proc eco_route {drc_report} {
+  eco_detailed_route $drc_report
+  for {set round 0} {$round < $::antenna_iterations && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin $::antenna_margin
+    filler_placement $::fill_cells
+    global_connect
+    eco_detailed_route $drc_report
+  }
+  check_placement -verbose
+  check_supply_pins
+}
+
 # One round of change: a full one, or a polish round (driver buffers and hold repair alone)
 # Returns the router's marker count, or -1 where the router stopped.
 proc eco_round {round {kind full}} {
@@ -1209,6 +1282,31 @@ proc eco_round {round {kind full}} {
   # changed nets matched their detailed routes less well: with 10%, 100 nets broke the rule.
   repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::eco_antenna_margin
 
+  # Antenna repair reads the routed database as detailed routing (GRT-0121) and leaves wires on
+  # the changed nets again: in the first round of trial 19, 1,558 of the 1,673 changed nets had
+  # wires before detailed routing, which the router kept as routed and then stopped on their pins
+  # (DRT-1231). Their wires, and those of nets that took a diode, come off once more here.
+  # The nets with a non-default rule (the clock trunk's three) are routed again in every round
+  # too: kept, the router read them and wrote them back with the rule on their pin segments
+  # (clk_trunk_0's Metal2 at the rx_clk pad, a short with the pad at sign-off), and reworked
+  # clk_trunk_2 beside nearby changes into an open (trial 20's first sign-off run).
+  set again 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
+        || [$net getNonDefaultRule] ne "NULL"
+        || ($::eco_reroute_macro_nets && [reaches_macro $net])} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr again
+      }
+    }
+  }
+  puts "eco round $round: wires of $again changed nets taken off again after antenna repair"
+
   # Fill and route in detail, repairing antennas
   filler_placement $::fill_cells
   check_placement -verbose
@@ -1217,7 +1315,7 @@ proc eco_round {round {kind full}} {
   set_thread_count $::route_thread_count
   # A stop of the router (DRT-1231, a pin without access point, is one that was met) drops the
   # round rather than the stage, so that the best database so far goes on.
-  if {[catch {route_in_detail $build/eco_$round.drc.rpt} error]} {
+  if {[catch {eco_route $build/eco_$round.drc.rpt} error]} {
     puts "eco round $round: detailed routing stopped: $error"
     set_thread_count $::thread_count
     return -1

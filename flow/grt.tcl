@@ -82,10 +82,10 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >>
 # another row (the pad's pin is about 50 um below the trunk buffers), one run on Metal4 in the
 # load's column. The router adds the via stacks down to the pins. The trunk's double-width
 # rule (flow/tree.tcl) applies on both layers. scripts/check_trunk.tcl measures the result.
-# Off (0) in the committed flow: the trial that held the trunk this way (runs/flow_14_trunk_metal5.rst)
-# routed it on Metal5, but its ECO left one macro input's slew and four register outputs'
-# capacitance over their limits at slow, where the flow without the guides is signed off.
-set trunk_guides 0
+# On (1): trial 16 (runs/flow_14_trunk_metal5.rst) routed the trunk on Metal5 this way, and
+# with ECO rounds that route the changed nets alone (runs/flow_17_incremental_eco.rst) that
+# routing closed. Off, global routing chose Metal3 for one trunk stage.
+set trunk_guides 1
 set trunk_layer Metal5
 set trunk_jog_layer Metal4
 
