@@ -134,9 +134,17 @@ the full reroutes before, it routed the trunk itself each round. Setting the thr
 to FIXED around each detailed routing (``9debe5a``, ``1ee1841``, reverted) left the first
 round's result unchanged: the same 701.2 um, so the router did not hold them.
 
-Next
-----
+Second runs
+-----------
 
 The branches now route the trunk's three nets again in every round, as the full reroutes did
 (``02e62f1`` on trial 19's branch, ``6d6e04d`` on trial 20's), and both were started again from
-the routed database at 20:01 UTC.
+the routed database at 20:01 UTC. Both ECOs gave the rounds of their first runs (trial 19: 13,
+1 and 0 items, +0.24 ns, skew 0.539 ns, 57 minutes; trial 20: 14 and 0 items, +0.24 ns, skew
+0.544 ns, 44 minutes). After round 1 the trunk's nets had 776.9, 772.2 and 138.1 um of wire, as
+on trial 16's final database, and ``scripts/check_trunk.tcl`` passed on both round-1 databases
+(1,620 of 1,683 um on Metal5).
+
+Trial 20's sign-off run (20:53 to 21:21 UTC): ``SIGNOFF PASS htt: 28 passed``, and every own
+check passed. It is the eighth pass (runs/signoff_12_eighth_pass.rst), and the committed flow of
+``df5135b`` takes its ECO. Trial 19's sign-off run was still running when this was written.

@@ -363,6 +363,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (router); 1 open, 2 minimum-area, 2 shorts at sign-off
      - 52.9 % (stitched)
      - flow_17_incremental_eco
+   * - eighth pass: trial 20's second run (6d6e04d, the ECO of df5135b), trunk on Metal5, trunk nets routed again each round (ECO rounds full, upsizing)
+     - sign-off (SIGNOFF PASS)
+     - +0.243 (sign-off)
+     - 0 (sign-off)
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_12_eighth_pass
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the
