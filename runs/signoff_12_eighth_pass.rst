@@ -13,7 +13,9 @@ The committed flow of ``df5135b`` takes ``flow/eco.tcl``, ``flow/access.tcl`` an
 ``trunk_guides`` set to 1 and a changed comment, where the branch had trial 16's copy without
 the switch: the global-route stage, run again from the committed file on the seventh pass's
 tree database, wrote a ``grt.odb`` identical byte for byte (MD5) to the one that this pass
-routed, so the detailed routing and ECO stages that follow read the same inputs.
+routed, so the detailed routing and ECO stages that follow read the same inputs: the ECO
+stage's input hash, computed as ``flow/stage.sh`` does on the files of ``df5135b`` and that
+routed database, equals the one that this pass's ECO stage recorded (``c15d0483...``).
 
 Time
 ----
