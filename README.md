@@ -241,7 +241,8 @@ included. Open: nothing in the table; the known weaknesses below stand, and
   was kept on the ECO rerun of b096fe5 and dropped on the fourth, fifth and
   sixth passes, each time for setup (on the fifth -0.62 ns against -0.45 ns,
   on the sixth -0.91 ns against +0.11 ns), and kept twice on the seventh. The
-  ECO took 110 to 154 minutes a run up to the sixth pass, 265 on the seventh.
+  ECO took 110 to 154 minutes a run up to the sixth pass, 265 on the seventh,
+  44 on the eighth (rounds that route the changed nets alone).
 - The SPI request fields into `rx_clk` are bounded at 15 ns on the argument of
   doc/constraints.rst (two `rx_clk` periods after the toggle's arrival, less
   5 ns); no simulation checks that margin. With the longer bound the placement
@@ -296,8 +297,8 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit 806efae with an empty HOME it passed (7 of 7
-steps) in 210 seconds on 15 cores (322 seconds for 5b3ca7a).
+placed database. In a fresh clone of commit d481d0c with an empty HOME it passed (7 of 7
+steps) in 234 seconds on 15 cores (210 seconds for 806efae).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
