@@ -147,4 +147,8 @@ on trial 16's final database, and ``scripts/check_trunk.tcl`` passed on both rou
 
 Trial 20's sign-off run (20:53 to 21:21 UTC): ``SIGNOFF PASS htt: 28 passed``, and every own
 check passed. It is the eighth pass (runs/signoff_12_eighth_pass.rst), and the committed flow of
-``df5135b`` takes its ECO. Trial 19's sign-off run was still running when this was written.
+``df5135b`` takes its ECO. Trial 19's sign-off run (setup margin 0.05 ns, three rounds; ended
+21:36 UTC) also gave ``SIGNOFF PASS htt: 28 passed``: setup +0.244 ns, hold +0.080 ns, power
+218.11 mW, VDD drop 1.527%; and every own check passed (trunk 1,620 of 1,683 um on Metal5, own
+skew 0.563 ns at slow in ``shift``, 0.513 ns in ``func``). The committed flow keeps trial 20's
+ECO (setup margin 0.15 ns), the run that was judged first; trial 19's is on its branch.

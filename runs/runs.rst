@@ -372,6 +372,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_12_eighth_pass
+   * - trial 19's second run (02e62f1): as the eighth pass with a setup margin of 0.05 ns (ECO rounds full, upsizing, polish)
+     - sign-off (SIGNOFF PASS)
+     - +0.244 (sign-off)
+     - 0 (sign-off)
+     - +0.080 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - flow_17_incremental_eco
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

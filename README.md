@@ -135,8 +135,9 @@ found the cause, the ECO's full reroute of every round; their first runs closed
 the pins but the router reworked two trunk nets that it kept (an open and a
 short with the `rx_clk` pad at sign-off), and their second runs route those
 nets again in each round. Trial 19's second run (branch
-`trial-19-incremental-eco`, setup margin 0.05 ns) was still in its sign-off
-run when this was written; the eighth pass is trial 20's. The branch
+`trial-19-incremental-eco`, setup margin 0.05 ns) signed off as well
+(`SIGNOFF PASS htt: 28 passed`, setup +0.244 ns, hold +0.080 ns, every own
+check passing); the eighth pass is trial 20's, judged first. The branch
 `trial-18-polish-stage` is kept and not merged.
 
 Closed: every target in the table (marked met or recorded), the trunk on Metal5
