@@ -220,8 +220,11 @@ included. Open: nothing in the table; the known weaknesses below stand, and
   changed nets' wires off again after antenna repair (which leaves them
   wires), and routing the trunk's three nets again in every round (kept, the
   router reworked them into an open and a short). Should the router still
-  stop on a pin without access point, the ECO retries and then routes every
-  net again as before; neither path has run.
+  stop on a pin without access point, the ECO takes the wires off that cell's
+  nets and retries, then routes every net again as before. The retry ran only
+  in a first form of trial 19, before the wires came off after antenna repair,
+  and the router did not recover there (a new pin each try, and violation
+  counts up to 324,430); the last resort has not run.
 - Polish and skew rounds have lost setup before: on the sixth pass the polish
   round read -0.91 ns and a skew round -0.86 ns, and the stage dropped both,
   the latter through a hold delay cell on 0.21 pF (1.84 ns) after a
