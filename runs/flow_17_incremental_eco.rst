@@ -34,8 +34,8 @@ none                                                   8 violations, 41 s
 incremental global routing start and end               8 violations
 the same, fillers taken out and put back               8 violations
 ``pin_access``, then as above                          11,538 at half way (every net)
-two nets' wires taken off (then all iterations)        215; 0 after the fourth iteration
-two more nets, second routing in the same session      142; 5 after the second iteration
+two nets' wires taken off (then all iterations)        215; 0 after the fifth iteration
+two more nets, second routing in the same session      142; 5 after the second (stopped)
 =====================================================  ===============================
 
 The ECO checked pin access with ``pin_access`` in its own session (``fix_pin_access``) before
@@ -128,9 +128,10 @@ The trunk's wires changed in the ECO's first round, though no trunk net was chan
 trial 19, ``clk_trunk_2_24003`` went from 777.8 um to 701.2 um, with Metal3 and Metal4 jogs
 where it had run on Metal5, and ``clk_trunk_0_24001`` kept its path but its Metal1 and Metal2
 pin segments, written without the rule by the routing stage, came back with the non-default
-rule (double width), which is the short with the pad. The router reads the kept wires and
-writes every net back when it ends, and its repair reworks kept nets beside its markers; with
-the full reroutes before, it routed the trunk itself each round. Setting the three nets' wires
+rule (double width), which is the short with the pad. The likely cause, not traced in the
+router's source: the router reads the kept wires and writes every net back when it ends, and
+its repair reworks kept nets beside its markers; with the full reroutes before, it routed the
+trunk itself each round. Setting the three nets' wires
 to FIXED around each detailed routing (``9debe5a``, ``1ee1841``, reverted) left the first
 round's result unchanged: the same 701.2 um, so the router did not hold them.
 
