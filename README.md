@@ -274,8 +274,14 @@ included. Open: nothing in the table; the known weaknesses below stand, and
   1,620 of its 1,683 um run on Metal5 on the eighth pass.
 - The ECO's session leaves a global-routing congestion report (one gcell over
   its capacity by one track) under a file name of unreadable characters in the
-  folder that it runs from, twice in a run on trials 19 and 20; the call that
-  writes it was not traced.
+  folder that it runs from, once or twice in a run on trials 19 and 20. The
+  likely cause, read in OpenROAD's global router source and not reproduced
+  alone: the router keeps the name given to `global_route -end_incremental
+  -congestion_report_file` as a pointer to the command's argument, which is
+  freed when the command returns, and the antenna repair that follows in the
+  same round reroutes its diodes' nets and writes its report under whatever
+  that pointer then holds. The stray file carries no result that the flow
+  reads.
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
