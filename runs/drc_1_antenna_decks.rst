@@ -1,0 +1,41 @@
+Antenna decks on the eighth pass's GDS: the kit's deck and a stricter copy
+===========================================================================
+
+The sign-off command's ``antenna`` check reads the router's antenna check on the routed wires
+(``check_antennas``), which judges an SRAM input by the antenna values of the macro's LEF. Two
+KLayout runs of the kit's antenna deck on the filled GDS of the eighth pass
+(``/var/cache`` build of trial 20's second run, ``final.gds``, top cell ``htt_chip``), on
+2026-12-27, four threads each, look at the same nets from the layout:
+
+* The kit's deck as installed (``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``):
+  0 markers in every rule, 20 minutes (22:11 to 22:31 UTC).
+* The stricter copy of that deck given in the sign-off command's guide (``signoff help
+  closing``, section ihp-sg13g2): at each layer it counts a gate as protected only by a diode
+  that the metals up to that layer join to it, where the kit's deck takes any diode on the
+  finished net. 40 markers, 19 minutes (21:49 to 22:08 UTC),
+  4.5 GB.
+
+The 40 markers of the stricter copy are 8 gate polygons (two a gate), each repeated in the
+cumulative rules of Metal3, Metal4, Metal5, TopMetal1 and TopMetal2 (``Ant.b``, limit 200, no
+diode). All 8 lie inside SRAM macros; none is a standard cell's gate. The ratios and the macro
+pins nearest to each gate (by location; the net inside the macro was not traced):
+
+=========================  ===============  =====================  =========  ==========
+macro                      gate at (um)     nearest input pins     cumulative  of which
+                                                                   ratio       Metal2
+=========================  ===============  =====================  =========  ==========
+bank 0 (``u_macro``)       (499.2, 1612.7)  ``B_DIN[2]``, 10 um    211.9       193.2
+bank 0                     (1112.3, 1612.7) ``B_DIN[30]``, 10 um   212.0       190.5
+bank 1                     (1517.3, 1651.6) ``B_ADDR[2]``, 48 um   227.6       148.3
+bank 4                     (3060.2, 1300.0) ``A_ADDR[2]``, 49 um   202.5       128.9
+=========================  ===============  =====================  =========  ==========
+
+The guide allows a ratio up to 220 in this reading; one gate (bank 1, 227.6) is above that, three
+are between 200 and 220. The guide's remedy, an ``sg13g2_antennanp`` beside each macro input
+before global routing, is not in the flow; it would touch every SRAM input net (about two
+thousand) in the crowded channels at the macros' pin edges, and has not been tried. The kit's
+deck, the sign-off command and the router's check all pass these nets.
+
+The stricter copy was made from the kit's deck with the three ``sed`` substitutions of the guide
+in a scratch folder; neither deck is in the repository, and neither run is part of ``make
+signoff``.

@@ -282,6 +282,15 @@ included. Open: nothing in the table; the known weaknesses below stand, and
   same round reroutes its diodes' nets and writes its report under whatever
   that pointer then holds. The stray file carries no result that the flow
   reads.
+- A stricter copy of the kit's antenna deck (from the sign-off command's guide:
+  a diode protects a gate at a layer only if the metals up to that layer join
+  them), run by hand on the eighth pass's GDS, flags 4 gates inside SRAM
+  macros (banks 0, 1 and 4, nearest to `B_DIN[2]`, `B_DIN[30]`, `B_ADDR[2]`
+  and `A_ADDR[2]`) at cumulative ratios of 202.5 to 227.6 against 200; the
+  guide lets up to 220 stand, so one gate is over. The kit's deck as installed
+  finds 0 on the same GDS, as do the sign-off command and the router's check.
+  Diodes beside the macro inputs, the guide's remedy, are not in the flow
+  (runs/drc_1_antenna_decks.rst).
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
