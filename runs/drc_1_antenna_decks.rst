@@ -18,17 +18,14 @@ KLayout runs of the kit's antenna deck on the filled GDS of the eighth pass
 The 40 markers of the stricter copy are 8 gate polygons (two a gate), each repeated in the
 cumulative rules of Metal3, Metal4, Metal5, TopMetal1 and TopMetal2 (``Ant.b``, limit 200, no
 diode). All 8 lie inside SRAM macros; none is a standard cell's gate. The ratios and the macro
-pins nearest to each gate (by location; the net inside the macro was not traced):
+pins nearest to each gate (by location; the net inside the macro was not traced), with the
+cumulative ratio and its Metal2 part:
 
-=========================  ===============  =====================  =========  ==========
-macro                      gate at (um)     nearest input pins     cumulative  of which
-                                                                   ratio       Metal2
-=========================  ===============  =====================  =========  ==========
-bank 0 (``u_macro``)       (499.2, 1612.7)  ``B_DIN[2]``, 10 um    211.9       193.2
-bank 0                     (1112.3, 1612.7) ``B_DIN[30]``, 10 um   212.0       190.5
-bank 1                     (1517.3, 1651.6) ``B_ADDR[2]``, 48 um   227.6       148.3
-bank 4                     (3060.2, 1300.0) ``A_ADDR[2]``, 49 um   202.5       128.9
-=========================  ===============  =====================  =========  ==========
+* bank 0's macro, gate at (499.2, 1612.7) um, 10 um from ``B_DIN[2]``: cumulative 211.9, of
+  which Metal2 193.2.
+* bank 0's macro, gate at (1112.3, 1612.7) um, 10 um from ``B_DIN[30]``: 212.0, Metal2 190.5.
+* bank 1's macro, gate at (1517.3, 1651.6) um, 48 um from ``B_ADDR[2]``: 227.6, Metal2 148.3.
+* bank 4's macro, gate at (3060.2, 1300.0) um, 49 um from ``A_ADDR[2]``: 202.5, Metal2 128.9.
 
 The guide allows a ratio up to 220 in this reading; one gate (bank 1, 227.6) is above that, three
 are between 200 and 220. The guide's remedy, an ``sg13g2_antennanp`` beside each macro input

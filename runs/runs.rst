@@ -381,6 +381,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - flow_17_incremental_eco
+   * - clean checkout of 1e82c63 (the flow of df5135b): ``make signoff`` from an empty build, 128.3 minutes; databases identical to the eighth pass's
+     - sign-off (SIGNOFF PASS)
+     - +0.243 (sign-off)
+     - 0 (sign-off)
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_13_clean_checkout
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

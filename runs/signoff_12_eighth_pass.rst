@@ -55,7 +55,7 @@ Verdict
 
 * Setup +0.243 ns at slow in ``func`` and ``bist`` (``u_core.u_peak.count_first_reg`` to
   ``u_core.track_status[22]_reg``), +0.753 ns at slow in ``shift``, +4.007 ns at typical,
-  +4.70 ns at fast. Hold +0.062 ns at fast in ``func`` and ``bist`` (buffer memory 0's
+  +4.70 ns at fast (+4.563 ns on the output paths, ``tx_data[2]``). Hold +0.062 ns at fast in ``func`` and ``bist`` (buffer memory 0's
   ``bist_addr_q[5]`` to buffer memory 1's ``A_BIST_ADDR[5]``), +0.081 ns at fast in ``shift``,
   +0.134 ns at typical, +0.125 ns at slow. 75,783 endpoints timed, 18 exceptions.
 * ``electrical`` 28 of 28: no slew, capacitance or fanout pin over in any mode or corner.

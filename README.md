@@ -13,7 +13,7 @@ and an SPI register port.
 ![Routed chip](runs/layout_routed.png)
 
 The picture shows the routed chip of the eighth pass (the flow of commit
-df5135b, on a build seeded up to detailed routing): two rows of four banks
+df5135b), which the clean checkout of 1e82c63 rebuilt identically: two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -72,9 +72,16 @@ eighth pass is the second run of trial 20 (branch commit 6d6e04d), whose ECO
 script, pin access script and Makefile the committed flow of df5135b takes
 unchanged; its `flow/grt.tcl` switches the trunk's route guides on, and run
 from that file the global-route stage wrote a database identical byte for
-byte to the one this pass routed. The pass is not a clean checkout: its build
+byte to the one this pass routed. The pass itself was not a clean checkout: its build
 was seeded with trial 16's stages up to detailed routing (their input hashes
-matched), so `make signoff` from a clean checkout has not yet run on this flow.
+matched). `make signoff` then ran from a clean checkout of 1e82c63, whose flow
+is df5135b's, in 128.3 minutes, with SIGNOFF PASS (28 passed) and every own
+check passing
+([runs/signoff_13_clean_checkout.rst](runs/signoff_13_clean_checkout.rst)):
+its global-routing, routed and final databases are identical byte for byte to
+the eighth pass's, its GDS differs only in the headers' dates, and the figures
+it recorded equal the committed `runs/signoff.csv`, so every figure below
+stands for both runs.
 Setup +0.243 ns and hold +0.062 ns at worst; no slew, capacitance or fanout pin
 over; clock-pin slew 84.9 ps; own clock skew 0.572 ns at slow in `shift`
 (0.518 ns in `func`); DRC 0 markers from the kit's deck, LVS 26 of 26; virus
@@ -141,38 +148,38 @@ check passing); the eighth pass is trial 20's, judged first. The branch
 `trial-18-polish-stage` is kept and not merged.
 
 Closed: every target in the table (marked met or recorded), the trunk on Metal5
-included. Open: nothing in the table; the known weaknesses below stand, and
-`make signoff` from a clean checkout has not run on the flow of df5135b.
+included, and `make signoff` from a clean checkout on the committed flow. Open:
+nothing in the table; the known weaknesses below stand.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | df5135b, eighth pass (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
-| Bench on RTL, 12 runs | every run passes | 16 of 16 items | df5135b, eighth pass (sign-off run) | met |
-| Full-rate voting | >= 500 words per 1,000 cycles | 500 | df5135b, eighth pass (sign-off run) (`bench_words_per_kcycle`) | met |
-| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | df5135b, eighth pass (sign-off run) (`bench_latency_cycles`) | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | df5135b, eighth pass (sign-off run) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 80%, survivors in doc/verification.rst | df5135b, eighth pass (sign-off run) | met |
-| Gate-level bench | synthesized and final netlists | 24 of 24 items | df5135b, eighth pass (sign-off run) | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | df5135b, eighth pass (sign-off run) | met |
-| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | df5135b, eighth pass (sign-off run) | met |
-| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | df5135b, eighth pass (`make signoff-checks`); ce9556b, seventh pass | met |
-| Setup, all modes and corners | >= 0 | +0.243 ns at slow in `func` and `bist`, +0.753 ns in `shift`, +4.007 ns at typical, +4.70 ns at fast. Seventh pass +0.171 ns; sixth pass +0.109 ns; fifth full pass -0.448 ns | df5135b, eighth pass (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass; f738e53, fifth full pass | met |
-| Hold, all modes and corners | >= 0 | +0.062 ns at fast, +0.134 ns typical, +0.125 ns slow. Seventh pass +0.068 ns; sixth pass: -0.040 ns at fast (1 endpoint) | df5135b, eighth pass (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass | met |
-| Clock-pin slew | <= 150 ps at typical | 84.9 ps, none over. f9959ed: 228 ps on 19 pins | df5135b, eighth pass (sign-off run); f9959ed, clone build | met |
-| Port skew | within the window of the mean | 0.296 ns | df5135b, eighth pass (sign-off run) | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.140 / 0.518 ns in `func` and `bist`, 3.195 / 0.572 ns in `shift`; typical 1.978 / 0.332 (`shift` 2.007 / 0.361), fast 1.318 / 0.231 ns (`shift` 1.323 / 0.235). Seventh pass 3.167 / 0.547 ns; sixth pass 3.213 / 0.610 ns | df5135b, eighth pass (`make signoff-checks`); ce9556b, seventh pass; ce6f631, sixth pass | met |
-| Slew, capacitance, fanout | none over | none over in any mode or corner. Trial 16 (trunk on Metal5, full-reroute ECO): 1 slew and 4 capacitance pins; sixth pass: 4 slew and 1 capacitance pin at slow | df5135b, eighth pass (sign-off run); trial 16 (runs/flow_14_trunk_metal5.rst); ce6f631, sixth pass | met |
-| Antennas | none | 0 nets | df5135b, eighth pass (sign-off run) | met |
-| Routing rules | none | 6 of 6 items, 0 router violations | df5135b, eighth pass (sign-off run) | met |
-| Virus power, typical | recorded | 218.11 mW (macros 90.7, pads 77.5, clock 23.6, logic 15.3, registers 11.0); 218.45 mW on the seventh pass, 218.4 mW on the fifth full pass, 221.2 mW on the fourth | df5135b, eighth pass (sign-off run); ce9556b, seventh pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.32 mV), VSS 1.232% (14.78 mV); seventh, sixth and fifth passes VDD 1.527 to 1.528%, fourth 1.584% | df5135b, eighth pass (sign-off run); df5135b, eighth pass (`make signoff-checks`) | met, 0.07 points of margin |
-| Density | deck's limits | no window under or over its limit | df5135b, eighth pass (sign-off run) | met |
-| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | df5135b, eighth pass (sign-off run) | met, extra rules outside the command |
-| LVS | match | 26 of 26 items | df5135b, eighth pass (sign-off run) | met |
-| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | df5135b, eighth pass (`make signoff-checks`) | met |
-| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | PASS, 1,620 of 1,683 um on Metal5. Seventh pass: FAIL, 755 of 1,689 um (767.4 um of one stage and 85.4 um of the pad's net on Metal3) | df5135b, eighth pass (`make signoff-checks`); ce9556b, seventh pass | met |
-| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | df5135b, eighth pass (`make signoff-checks`) | met |
-| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | df5135b, eighth pass (sign-off run) | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Full-rate voting | >= 500 words per 1,000 cycles | 500 | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_words_per_kcycle`) | met |
+| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_latency_cycles`) | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 80%, survivors in doc/verification.rst | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Gate-level bench | synthesized and final netlists | 24 of 24 items | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
+| Setup, all modes and corners | >= 0 | +0.243 ns at slow in `func` and `bist`, +0.753 ns in `shift`, +4.007 ns at typical, +4.70 ns at fast (+4.563 ns on the output paths). Seventh pass +0.171 ns; sixth pass +0.109 ns; fifth full pass -0.448 ns | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass; f738e53, fifth full pass | met |
+| Hold, all modes and corners | >= 0 | +0.062 ns at fast, +0.134 ns typical, +0.125 ns slow. Seventh pass +0.068 ns; sixth pass: -0.040 ns at fast (1 endpoint) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass | met |
+| Clock-pin slew | <= 150 ps at typical | 84.9 ps, none over. f9959ed: 228 ps on 19 pins | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); f9959ed, clone build | met |
+| Port skew | within the window of the mean | 0.296 ns | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.140 / 0.518 ns in `func` and `bist`, 3.195 / 0.572 ns in `shift`; typical 1.978 / 0.332 (`shift` 2.007 / 0.361), fast 1.318 / 0.231 ns (`shift` 1.323 / 0.235). Seventh pass 3.167 / 0.547 ns; sixth pass 3.213 / 0.610 ns | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass; ce6f631, sixth pass | met |
+| Slew, capacitance, fanout | none over | none over in any mode or corner. Trial 16 (trunk on Metal5, full-reroute ECO): 1 slew and 4 capacitance pins; sixth pass: 4 slew and 1 capacitance pin at slow | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); trial 16 (runs/flow_14_trunk_metal5.rst); ce6f631, sixth pass | met |
+| Antennas | none | 0 nets | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Routing rules | none | 6 of 6 items, 0 router violations | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Virus power, typical | recorded | 218.11 mW (macros 90.7, pads 77.5, clock 23.6, logic 15.3, registers 11.0); 218.45 mW on the seventh pass, 218.4 mW on the fifth full pass, 221.2 mW on the fourth | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.32 mV), VSS 1.232% (14.78 mV); seventh, sixth and fifth passes VDD 1.527 to 1.528%, fourth 1.584% | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met, 0.07 points of margin |
+| Density | deck's limits | no window under or over its limit | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met, extra rules outside the command |
+| LVS | match | 26 of 26 items | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
+| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | PASS, 1,620 of 1,683 um on Metal5. Seventh pass: FAIL, 755 of 1,689 um (767.4 um of one stage and 85.4 um of the pad's net on Metal3) | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
+| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 
 ## Known weaknesses
 
@@ -214,8 +221,9 @@ included. Open: nothing in the table; the known weaknesses below stand, and
   dozen nets moved the wires of about 20,000 others (trial 18: 19,861 nets),
   and the same round gave different results on the held and on the reloaded
   database. From df5135b the rounds route the changed nets alone
-  (runs/flow_17_incremental_eco.rst). That way has had two full runs on one
-  routing (trials 19 and 20, each run twice), and relies on steps that work
+  (runs/flow_17_incremental_eco.rst). That way has run on one routing
+  only (trials 19 and 20, each run twice, and the clean checkout of 1e82c63,
+  which repeated trial 20's second run exactly), and relies on steps that work
   round the router: the pin access check in a session of its own, taking the
   changed nets' wires off again after antenna repair (which leaves them
   wires), and routing the trunk's three nets again in every round (kept, the
@@ -316,8 +324,9 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit d481d0c with an empty HOME it passed (7 of 7
-steps) in 234 seconds on 15 cores (210 seconds for 806efae).
+placed database. In a fresh clone of commit 46ea437 with an empty HOME it passed (7 of 7
+steps) in 195 seconds on 15 cores, beside the finish and view stages of the clean checkout (234
+seconds for d481d0c).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
@@ -326,10 +335,11 @@ for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
 `make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
 
-The eighth pass (df5135b's flow, not a clean checkout) took 44 minutes for the
-ECO, 7 for finish, 2 for the views, 27 for the sign-off command and about 7 for
-the own checks, on a build seeded up to detailed routing. The last `make
-signoff` from a clean checkout is the seventh full pass (ce9556b): 377.5 minutes on 15 cores, with two or three ECO trials, a CI run
+`make signoff` from a clean checkout of 1e82c63 (the flow of df5135b) took
+128.3 minutes on 15 cores, beside two four-thread KLayout runs and, during finish, a CI run:
+synthesis to global routing 9.4, detailed routing 30.6, the ECO 43.4, finish
+6.8, views 1.8, the sign-off command 31.0 and the own checks 5.3
+(runs/signoff_13_clean_checkout.rst). Before it, the seventh full pass (ce9556b): 377.5 minutes on 15 cores, with two or three ECO trials, a CI run
 and a second sign-off run beside it for most of that time: synthesis to
 global routing 11, detailed routing 36, the ECO 265, finish 9, views 3, then
 the sign-off command about 46 and the own checks about 7. It exited with
