@@ -29,8 +29,9 @@ cumulative ratio and its Metal2 part:
 
 The guide allows a ratio up to 220 in this reading; one gate (bank 1, 227.6) is above that, three
 are between 200 and 220. The guide's remedy, an ``sg13g2_antennanp`` beside each macro input
-before global routing, is not in the flow; it would touch every SRAM input net (about two
-thousand) in the crowded channels at the macros' pin edges, and has not been tried. The kit's
+before global routing, is not in the flow; it would touch every SRAM input net (2,026 nets on
+3,002 SRAM input pins, 15 of them with a diode, counted on the final database of the clean
+checkout of 1e82c63, which equals the eighth pass's) in the crowded channels at the macros' pin edges, and has not been tried. The kit's
 deck, the sign-off command and the router's check all pass these nets.
 
 The stricter copy was made from the kit's deck with the three ``sed`` substitutions of the guide
