@@ -17,15 +17,24 @@ KLayout runs of the kit's antenna deck on the filled GDS of the eighth pass
 
 The 40 markers of the stricter copy are 8 gate polygons (two a gate), each repeated in the
 cumulative rules of Metal3, Metal4, Metal5, TopMetal1 and TopMetal2 (``Ant.b``, limit 200, no
-diode). All 8 lie inside SRAM macros; none is a standard cell's gate. The ratios and the macro
-pins nearest to each gate (by location; the net inside the macro was not traced), with the
-cumulative ratio and its Metal2 part:
+diode): the sum crosses 200 at Metal3 and, with a junction joined on Metal4 or Metal5, grows
+little further. All 8 lie inside SRAM macros; none is a standard cell's gate. The macro pins nearest to
+each gate (by location; the net inside the macro was not traced), with the deck's cumulative
+ratio up to Metal3, its Metal1 and Metal2 part and its Metal3 part:
 
-* bank 0's macro, gate at (499.2, 1612.7) um, 10 um from ``B_DIN[2]``: cumulative 211.9, of
-  which Metal2 193.2.
-* bank 0's macro, gate at (1112.3, 1612.7) um, 10 um from ``B_DIN[30]``: 212.0, Metal2 190.5.
-* bank 1's macro, gate at (1517.3, 1651.6) um, 48 um from ``B_ADDR[2]``: 227.6, Metal2 148.3.
-* bank 4's macro, gate at (3060.2, 1300.0) um, 49 um from ``A_ADDR[2]``: 202.5, Metal2 128.9.
+* bank 0's macro, gate at (499.2, 1612.7) um, 10 um from ``B_DIN[2]``: 211.9; 18.7 and 193.2.
+* bank 0's macro, gate at (1112.3, 1612.7) um, 10 um from ``B_DIN[30]``: 210.0; 19.4 and 190.5.
+* bank 1's macro, gate at (1517.3, 1651.6) um, 48 um from ``B_ADDR[2]``: 227.6; 79.3 and 148.3.
+* bank 4's macro, gate at (3060.2, 1300.0) um, 49 um from ``A_ADDR[2]``: 202.5; 73.6 and 128.9.
+
+The router's check (``check_antennas -net ... -verbose`` on the clean checkout's final database)
+reads the same wiring of bank 0's ``B_DIN[30]`` net on Metal3 (190.53) and Metal4 (1.98) as the
+deck, but 3.63 on Metal2 where the deck reads 19.4 on Metal1 and Metal2: the deck takes the
+macro's own wiring from the pin to the gate from the macro's layout, while the router takes it
+from the antenna values of the macro's LEF (a gate area of 0.20085 um2 for this pin). The router's cumulative ratio is 194.17 at Metal3 and 196.14 at
+Metal4, under 200 by 2 to 3%, and a junction joins the net on Metal5. The ADDR pins' own wiring is
+longer (79.3 in the deck's reading for ``B_ADDR[2]``). A wider antenna margin on the nets into
+macro inputs would leave room for that part; the flow uses one margin for every net.
 
 The guide allows a ratio up to 220 in this reading; one gate (bank 1, 227.6) is above that, three
 are between 200 and 220. The guide's remedy, an ``sg13g2_antennanp`` beside each macro input
