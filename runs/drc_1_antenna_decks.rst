@@ -34,7 +34,11 @@ macro's own wiring from the pin to the gate from the macro's layout, while the r
 from the antenna values of the macro's LEF (a gate area of 0.20085 um2 for this pin). The router's cumulative ratio is 194.17 at Metal3 and 196.14 at
 Metal4, under 200 by 2 to 3%, and a junction joins the net on Metal5. The ADDR pins' own wiring is
 longer (79.3 in the deck's reading for ``B_ADDR[2]``). A wider antenna margin on the nets into
-macro inputs would leave room for that part; the flow uses one margin for every net.
+macro inputs would leave room for that part; the flow uses one margin for every net. On a copy
+of the clean checkout's final database in memory, ``repair_antennas -ratio_margin 20`` and
+``35`` (the database read as detailed routing, one iteration) found 0 violations and added no
+diode, so the router's margin does not reach these nets once they are routed; the ECO's margin
+of 30 applies to the global routes of the nets it changes, before detailed routing.
 
 The guide allows a ratio up to 220 in this reading; one gate (bank 1, 227.6) is above that, three
 are between 200 and 220. The guide's remedy, an ``sg13g2_antennanp`` beside each macro input
