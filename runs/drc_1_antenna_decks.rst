@@ -28,14 +28,21 @@ ratio up to Metal3, its Metal1 and Metal2 part and its Metal3 part:
 * bank 4's macro, gate at (3060.2, 1300.0) um, 49 um from ``A_ADDR[2]``: 202.5; 73.6 and 128.9.
 
 The router's check (``check_antennas -net ... -verbose`` on the clean checkout's final database)
-reads the same wiring of bank 0's ``B_DIN[30]`` net on Metal3 (190.53) and Metal4 (1.98) as the
-deck, but 3.63 on Metal2 where the deck reads 19.4 on Metal1 and Metal2: the deck takes the
-macro's own wiring from the pin to the gate from the macro's layout, while the router takes it
-from the antenna values of the macro's LEF (a gate area of 0.20085 um2 for this pin). The router's cumulative ratio is 194.17 at Metal3 and 196.14 at
-Metal4, under 200 by 2 to 3%, and a junction joins the net on Metal5. The ADDR pins' own wiring is
-longer (79.3 in the deck's reading for ``B_ADDR[2]``). A wider antenna margin on the nets into
-macro inputs would leave room for that part; the flow uses one margin for every net. On a copy
-of the clean checkout's final database in memory, ``repair_antennas -ratio_margin 20`` and
+reads the nets' own wiring as the deck does: on bank 0's ``B_DIN[2]`` net 193.22 on Metal3 (the
+deck's Metal3 part, to the hundredth) and 2.91 on Metal2, a cumulative 196.13 at Metal3, under
+200 by 2%; ``B_DIN[30]``'s net reads 194.17 at Metal3 and 196.14 at Metal4. The macro's LEF
+gives these pins an ``ANTENNAMAXAREACAR`` of 15.47 on Metal2 (the ratio of the macro's own
+wiring from the pin to its gate, from ``ANTENNAPARTIALMETALAREA`` 2.925 um2 over
+``ANTENNAGATEAREA`` 0.20085 um2), and the router's figure plus that value, 211.6, is the deck's
+211.9: the router's check does not add a macro pin's own cumulative ratio from the LEF, and the
+sign-off command's ``antenna`` check reads the router's. For the gates of banks 1 and 4 the
+router's reading of the nearest pins' nets (bank 1's ``B_ADDR[2]``: 0.73 on Metal3, 75.16 on
+Metal4) does not match the deck's figures, so those gates likely belong to other pins' nets;
+they were not traced. A diode or a wider margin on the nets into macro inputs, by the router's
+ratio plus the pin's ``ANTENNAMAXAREACAR``, would close the gap; the flow uses one margin for
+every net and does not read that value.
+
+On a copy of the clean checkout's final database in memory, ``repair_antennas -ratio_margin 20`` and
 ``35`` (the database read as detailed routing, one iteration) found 0 violations and added no
 diode, so the router's margin does not reach these nets once they are routed; the ECO's margin
 of 30 applies to the global routes of the nets it changes, before detailed routing.
@@ -44,8 +51,8 @@ The guide allows a ratio up to 220 in this reading; one gate (bank 1, 227.6) is 
 are between 200 and 220. The guide's remedy, an ``sg13g2_antennanp`` beside each macro input
 before global routing, is not in the flow; it would touch every SRAM input net (2,026 nets on
 3,002 SRAM input pins, 15 of them with a diode, counted on the final database of the clean
-checkout of 1e82c63, which equals the eighth pass's) in the crowded channels at the macros' pin edges, and has not been tried. The kit's
-deck, the sign-off command and the router's check all pass these nets.
+checkout of 1e82c63, which equals the eighth pass's) in the crowded channels at the macros' pin
+edges, and has not been tried. The kit's deck, the sign-off command and the router's check all pass these nets.
 
 The stricter copy was made from the kit's deck with the three ``sed`` substitutions of the guide
 in a scratch folder; neither deck is in the repository, and neither run is part of ``make

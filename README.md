@@ -297,11 +297,12 @@ nothing in the table; the known weaknesses below stand.
   and `A_ADDR[2]`) at cumulative ratios of 202.5 to 227.6 against 200; the
   guide lets up to 220 stand, so one gate is over. The kit's deck as installed
   finds 0 on the same GDS, as do the sign-off command and the router's check.
-  The router reads the nets' own wiring as the deck does (194 on bank 0's
-  `B_DIN[30]`, 2 to 3% under the limit) but the macro's wiring from pin to
-  gate from the LEF, where the deck reads more from the layout. Diodes beside
-  the macro inputs, the guide's remedy, or a wider margin on those nets are
-  not in the flow (runs/drc_1_antenna_decks.rst).
+  The router reads the nets' own wiring as the deck does (196 on bank 0's
+  `B_DIN[2]`, 2% under the limit) but does not add the macro pin's own ratio
+  that the LEF gives (`ANTENNAMAXAREACAR` 15.47), and the sign-off command's
+  antenna check reads the router's; the sum, 211.6, is the deck's figure.
+  Diodes beside the macro inputs, the guide's remedy, or a margin on those
+  nets by that LEF value are not in the flow (runs/drc_1_antenna_decks.rst).
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
