@@ -169,7 +169,7 @@ nothing in the table; the known weaknesses below stand.
 | Port skew | within the window of the mean | 0.296 ns | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.140 / 0.518 ns in `func` and `bist`, 3.195 / 0.572 ns in `shift`; typical 1.978 / 0.332 (`shift` 2.007 / 0.361), fast 1.318 / 0.231 ns (`shift` 1.323 / 0.235). Seventh pass 3.167 / 0.547 ns; sixth pass 3.213 / 0.610 ns | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass; ce6f631, sixth pass | met |
 | Slew, capacitance, fanout | none over | none over in any mode or corner. Trial 16 (trunk on Metal5, full-reroute ECO): 1 slew and 4 capacitance pins; sixth pass: 4 slew and 1 capacitance pin at slow | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); trial 16 (runs/flow_14_trunk_metal5.rst); ce6f631, sixth pass | met |
-| Antennas | none | 0 nets | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Antennas | none | 0 nets by the router's check; the kit's deck by hand: 0 markers. A stricter copy of that deck by hand: 4 SRAM input gates at 202.5 to 227.6 against 200, from the macro pins' own ratio that the router's check leaves out (Known weaknesses) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); eighth pass's GDS (runs/drc_1_antenna_decks.rst) | met by the command and the kit's deck |
 | Routing rules | none | 6 of 6 items, 0 router violations | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Virus power, typical | recorded | 218.11 mW (macros 90.7, pads 77.5, clock 23.6, logic 15.3, registers 11.0); 218.45 mW on the seventh pass, 218.4 mW on the fifth full pass, 221.2 mW on the fourth | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
 | Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.32 mV), VSS 1.232% (14.78 mV); seventh, sixth and fifth passes VDD 1.527 to 1.528%, fourth 1.584% | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met, 0.07 points of margin |
