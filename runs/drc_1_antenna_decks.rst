@@ -37,8 +37,14 @@ wiring from the pin to its gate, from ``ANTENNAPARTIALMETALAREA`` 2.925 um2 over
 211.9: the router's check does not add a macro pin's own cumulative ratio from the LEF, and the
 sign-off command's ``antenna`` check reads the router's. For the gates of banks 1 and 4 the
 router's reading of the nearest pins' nets (bank 1's ``B_ADDR[2]``: 0.73 on Metal3, 75.16 on
-Metal4) does not match the deck's figures, so those gates likely belong to other pins' nets;
-they were not traced. A diode or a wider margin on the nets into macro inputs, by the router's
+Metal4) does not match the deck's figures. The sum of the router's ratio and the LEF's does
+match them for two other pins (a scan of every SRAM input pin of the clean checkout's final
+database by the trial script ``flow/diodes.tcl`` of branch ``trial-21-macro-diodes``): bank 1's
+``B_ADDR[6]`` at 154.72 + 72.51 = 227.2 (the deck's 227.6) and bank 4's ``A_ADDR[6]`` at
+129.67 + 72.51 = 202.2 (the deck's 202.5), so those gates are most likely theirs; the nets
+inside the macros were not traced. That scan, with a margin of 10% (180), names 8 pins: these
+four, bank 2's ``A_ADDR[9]`` (181.7), buffer memories 1 and 2's ``A_BIST_ADDR[8]`` (199.9, one
+net) and buffer memory 1's ``A_ADDR[6]`` (225.7, which the deck does not flag). A diode or a wider margin on the nets into macro inputs, by the router's
 ratio plus the pin's ``ANTENNAMAXAREACAR``, would close the gap; the flow uses one margin for
 every net and does not read that value.
 

@@ -293,8 +293,8 @@ nothing in the table; the known weaknesses below stand.
 - A stricter copy of the kit's antenna deck (from the sign-off command's guide:
   a diode protects a gate at a layer only if the metals up to that layer join
   them), run by hand on the eighth pass's GDS, flags 4 gates inside SRAM
-  macros (banks 0, 1 and 4, nearest to `B_DIN[2]`, `B_DIN[30]`, `B_ADDR[2]`
-  and `A_ADDR[2]`) at cumulative ratios of 202.5 to 227.6 against 200; the
+  macros (banks 0, 1 and 4; by their figures the pins `B_DIN[2]`, `B_DIN[30]`,
+  `B_ADDR[6]` and `A_ADDR[6]`) at cumulative ratios of 202.5 to 227.6 against 200; the
   guide lets up to 220 stand, so one gate is over. The kit's deck as installed
   finds 0 on the same GDS, as do the sign-off command and the router's check.
   The router reads the nets' own wiring as the deck does (196 on bank 0's
