@@ -12,7 +12,7 @@ B = $(FLOW_BUILD)
 K_VALUES = 6 8 10
 SIGNOFF_CORES ?= 8
 
-.PHONY: all synth synth-k floorplan macros scan pdn place stitch resize cts route eco finish views signoff \
+.PHONY: all synth synth-k floorplan macros scan pdn place stitch resize cts route eco diodes finish views signoff \
   check-floorplan clean-flow
 
 all: place
@@ -54,9 +54,13 @@ route: cts
 	THREADS=8 $(STAGE) route openroad flow/route.tcl $(B)/grt.odb $(SDC_FILES)
 
 eco: route
-	STAGE_OUTPUT=$(B)/final.odb $(STAGE) eco openroad flow/eco.tcl $(B)/route.odb flow/extract.tcl flow/access.tcl $(SDC_FILES)
+	STAGE_OUTPUT=$(B)/final_eco.odb $(STAGE) eco openroad flow/eco.tcl $(B)/route.odb flow/extract.tcl flow/access.tcl $(SDC_FILES)
 
-finish: eco
+# Antenna diodes on the nets into SRAM inputs, by the router's ratio plus the pins' own (flow/diodes.tcl)
+diodes: eco
+	THREADS=4 STAGE_OUTPUT=$(B)/final.odb $(STAGE) diodes openroad flow/diodes.tcl $(B)/final_eco.odb
+
+finish: diodes
 	STAGE_OUTPUT=$(B)/final.gds $(STAGE) finish sh flow/finish.sh $(B)/final.odb flow/finish.tcl flow/fill.py flow/stream.py
 
 views: finish

@@ -1,7 +1,8 @@
 # Engineering change on the routed database, in rounds
 # Each round times the extracted wires, repairs, legalizes the new and resized cells with every
 # other cell locked, routes again the nets whose pins changed or moved, and extracts the result.
-# The database with the fewest open items (the routed one included) becomes final.odb.
+# The database with the fewest open items (the routed one included) becomes final_eco.odb, which
+# the diode stage (flow/diodes.tcl) takes to final.odb.
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 
@@ -1433,5 +1434,5 @@ for {set round 1} {$round <= [llength $kinds]} {incr round} {
 case_analysis unset
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco.drv.rpt
 case_analysis set
-file copy -force $best_db $build/final.odb
-puts "eco: final.odb is [file tail $best_db] with $best open items"
+file copy -force $best_db $build/final_eco.odb
+puts "eco: final_eco.odb is [file tail $best_db] with $best open items"
