@@ -390,6 +390,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_13_clean_checkout
+   * - ninth pass (c84f402): the clean checkout's layout with the diode stage after the ECO (8 antenna diodes at SRAM inputs)
+     - sign-off (SIGNOFF PASS)
+     - +0.243 (sign-off)
+     - 0 (sign-off)
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_14_ninth_pass
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

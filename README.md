@@ -12,8 +12,8 @@ and an SPI register port.
 
 ![Routed chip](runs/layout_routed.png)
 
-The picture shows the routed chip of the eighth pass (the flow of commit
-df5135b), which the clean checkout of 1e82c63 rebuilt identically: two rows of four banks
+The picture shows the routed chip of the ninth pass (commit c84f402: the
+eighth pass's layout with eight antenna diodes at SRAM inputs): two rows of four banks
 around the spine, the three buffers along the south channel, the table block to
 the north, and the pad ring. The placed chip is in
 [runs/layout.png](runs/layout.png).
@@ -59,10 +59,31 @@ small for the pads and bank rows:
 | die, seventh pass (held) | 3829.92 x 2819.88 um | 10,799,915 um2 |
 | core, eighth pass (held, signed off) | 3049.44 x 2033.64 um | 6,201,463 um2 |
 | die, eighth pass (held, signed off) | 3829.92 x 2819.88 um | 10,799,915 um2 |
+| core, ninth pass (held, signed off) | 3049.44 x 2033.64 um | 6,201,463 um2 |
+| die, ninth pass (held, signed off) | 3829.92 x 2819.88 um | 10,799,915 um2 |
 
 ## Status
 
-The design is **signed off** by the sign-off command, with the clock trunk on
+The design is **signed off** by the sign-off command on the ninth pass
+([runs/signoff_14_ninth_pass.rst](runs/signoff_14_ninth_pass.rst)):
+`SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels,
+faults, record`, in `func`, `shift` and `bist` at slow, typical and fast, with
+every own check passing. The ninth pass is the eighth pass's layout, rebuilt
+by the clean checkout of 1e82c63 (below), with a stage after the ECO
+(`flow/diodes.tcl`, c84f402) that puts an antenna diode beside each SRAM input
+whose net, by the router's ratio plus the pin's own ratio from the macro's LEF,
+comes within 10% of the limit: 8 diodes on 7 nets. The router's check and the
+sign-off command leave that own ratio out; a stricter copy of the kit's
+antenna deck, run by hand, flagged 4 SRAM input gates over 200 on the eighth
+pass's GDS and none on the ninth's (runs/drc_1_antenna_decks.rst). The ninth
+pass ran on a copy of the clean checkout's build, with the ECO's result reused
+(its script changed only in the name of the file it writes); `make signoff`
+from a clean checkout of c84f402 started at 00:30 UTC on 2026-12-28 and had
+not ended when this was written (the ninth pass's record gives its state). Its figures equal the
+eighth pass's but for setup +0.24338 ns (+0.24325), typical hold +0.133 ns
+(+0.134), 44,144 cells (8 more) and 4,519,521 um of wire.
+
+The eighth pass, signed off before it with the clock trunk on
 Metal5: `SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt,
 levels, faults, record`, on the eighth pass
 ([runs/signoff_12_eighth_pass.rst](runs/signoff_12_eighth_pass.rst)), in
@@ -148,38 +169,37 @@ check passing); the eighth pass is trial 20's, judged first. The branch
 `trial-18-polish-stage` is kept and not merged.
 
 Closed: every target in the table (marked met or recorded), the trunk on Metal5
-included, and `make signoff` from a clean checkout on the committed flow. Open:
-nothing in the table; the known weaknesses below stand.
+included. Open: nothing in the table; the known weaknesses below stand.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
-| Bench on RTL, 12 runs | every run passes | 16 of 16 items | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Full-rate voting | >= 500 words per 1,000 cycles | 500 | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_words_per_kcycle`) | met |
-| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_latency_cycles`) | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 80%, survivors in doc/verification.rst | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Gate-level bench | synthesized and final netlists | 24 of 24 items | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
-| Setup, all modes and corners | >= 0 | +0.243 ns at slow in `func` and `bist`, +0.753 ns in `shift`, +4.007 ns at typical, +4.70 ns at fast (+4.563 ns on the output paths). Seventh pass +0.171 ns; sixth pass +0.109 ns; fifth full pass -0.448 ns | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass; f738e53, fifth full pass | met |
-| Hold, all modes and corners | >= 0 | +0.062 ns at fast, +0.134 ns typical, +0.125 ns slow. Seventh pass +0.068 ns; sixth pass: -0.040 ns at fast (1 endpoint) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass | met |
-| Clock-pin slew | <= 150 ps at typical | 84.9 ps, none over. f9959ed: 228 ps on 19 pins | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); f9959ed, clone build | met |
-| Port skew | within the window of the mean | 0.296 ns | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.140 / 0.518 ns in `func` and `bist`, 3.195 / 0.572 ns in `shift`; typical 1.978 / 0.332 (`shift` 2.007 / 0.361), fast 1.318 / 0.231 ns (`shift` 1.323 / 0.235). Seventh pass 3.167 / 0.547 ns; sixth pass 3.213 / 0.610 ns | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass; ce6f631, sixth pass | met |
-| Slew, capacitance, fanout | none over | none over in any mode or corner. Trial 16 (trunk on Metal5, full-reroute ECO): 1 slew and 4 capacitance pins; sixth pass: 4 slew and 1 capacitance pin at slow | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); trial 16 (runs/flow_14_trunk_metal5.rst); ce6f631, sixth pass | met |
-| Antennas | none | 0 nets by the router's check; the kit's deck by hand: 0 markers. A stricter copy of that deck by hand: 4 SRAM input gates at 202.5 to 227.6 against 200, from the macro pins' own ratio that the router's check leaves out (Known weaknesses) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); eighth pass's GDS (runs/drc_1_antenna_decks.rst) | met by the command and the kit's deck |
-| Routing rules | none | 6 of 6 items, 0 router violations | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Virus power, typical | recorded | 218.11 mW (macros 90.7, pads 77.5, clock 23.6, logic 15.3, registers 11.0); 218.45 mW on the seventh pass, 218.4 mW on the fifth full pass, 221.2 mW on the fourth | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.32 mV), VSS 1.232% (14.78 mV); seventh, sixth and fifth passes VDD 1.527 to 1.528%, fourth 1.584% | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met, 0.07 points of margin |
-| Density | deck's limits | no window under or over its limit | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met, extra rules outside the command |
-| LVS | match | 26 of 26 items | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
-| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | PASS, 1,620 of 1,683 um on Metal5. Seventh pass: FAIL, 755 of 1,689 um (767.4 um of one stage and 85.4 um of the pad's net on Metal3) | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
-| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
-| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Full-rate voting | >= 500 words per 1,000 cycles | 500 | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_words_per_kcycle`) | met |
+| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_latency_cycles`) | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 80%, survivors in doc/verification.rst | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Gate-level bench | synthesized and final netlists | 24 of 24 items | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
+| Setup, all modes and corners | >= 0 | +0.243 ns at slow in `func` and `bist`, +0.753 ns in `shift`, +4.007 ns at typical, +4.70 ns at fast (+4.563 ns on the output paths). Seventh pass +0.171 ns; sixth pass +0.109 ns; fifth full pass -0.448 ns | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass; f738e53, fifth full pass | met |
+| Hold, all modes and corners | >= 0 | +0.062 ns at fast, +0.133 ns typical (+0.134 ns on the eighth pass), +0.125 ns slow. Seventh pass +0.068 ns; sixth pass: -0.040 ns at fast (1 endpoint) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass | met |
+| Clock-pin slew | <= 150 ps at typical | 84.9 ps, none over. f9959ed: 228 ps on 19 pins | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); f9959ed, clone build | met |
+| Port skew | within the window of the mean | 0.296 ns | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.140 / 0.518 ns in `func` and `bist`, 3.195 / 0.572 ns in `shift`; typical 1.978 / 0.332 (`shift` 2.007 / 0.361), fast 1.318 / 0.231 ns (`shift` 1.323 / 0.235). Seventh pass 3.167 / 0.547 ns; sixth pass 3.213 / 0.610 ns | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass; ce6f631, sixth pass | met |
+| Slew, capacitance, fanout | none over | none over in any mode or corner. Trial 16 (trunk on Metal5, full-reroute ECO): 1 slew and 4 capacitance pins; sixth pass: 4 slew and 1 capacitance pin at slow | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); trial 16 (runs/flow_14_trunk_metal5.rst); ce6f631, sixth pass | met |
+| Antennas | none | 0 nets by the router's check. A stricter copy of the kit's deck by hand: 0 markers on the ninth pass's GDS, after the diode stage; 4 SRAM input gates at 202.5 to 227.6 against 200 on the eighth pass's, from the macro pins' own ratio that the router's check leaves out (the kit's deck itself: 0 markers) | c84f402, ninth pass (sign-off run; deck by hand, runs/signoff_14_ninth_pass.rst); eighth pass's GDS (runs/drc_1_antenna_decks.rst) | met |
+| Routing rules | none | 6 of 6 items, 0 router violations | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Virus power, typical | recorded | 218.11 mW (macros 90.7, pads 77.5, clock 23.6, logic 15.3, registers 11.0); 218.45 mW on the seventh pass, 218.4 mW on the fifth full pass, 221.2 mW on the fourth | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.32 mV), VSS 1.232% (14.78 mV); seventh, sixth and fifth passes VDD 1.527 to 1.528%, fourth 1.584% | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run and `make signoff-checks`) | met, 0.07 points of margin |
+| Density | deck's limits | no window under or over its limit | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met, extra rules outside the command |
+| LVS | match | 26 of 26 items | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
+| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | PASS, 1,620 of 1,683 um on Metal5. Seventh pass: FAIL, 755 of 1,689 um (767.4 um of one stage and 85.4 um of the pad's net on Metal3) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
+| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 
 ## Known weaknesses
 
@@ -290,19 +310,21 @@ nothing in the table; the known weaknesses below stand.
   same round reroutes its diodes' nets and writes its report under whatever
   that pointer then holds. The stray file carries no result that the flow
   reads.
-- A stricter copy of the kit's antenna deck (from the sign-off command's guide:
-  a diode protects a gate at a layer only if the metals up to that layer join
-  them), run by hand on the eighth pass's GDS, flags 4 gates inside SRAM
-  macros (banks 0, 1 and 4; by their figures the pins `B_DIN[2]`, `B_DIN[30]`,
-  `B_ADDR[6]` and `A_ADDR[6]`) at cumulative ratios of 202.5 to 227.6 against 200; the
-  guide lets up to 220 stand, so one gate is over. The kit's deck as installed
-  finds 0 on the same GDS, as do the sign-off command and the router's check.
-  The router reads the nets' own wiring as the deck does (196 on bank 0's
-  `B_DIN[2]`, 2% under the limit) but does not add the macro pin's own ratio
-  that the LEF gives (`ANTENNAMAXAREACAR` 15.47), and the sign-off command's
-  antenna check reads the router's; the sum, 211.6, is the deck's figure.
-  Diodes beside the macro inputs, the guide's remedy, or a margin on those
-  nets by that LEF value are not in the flow (runs/drc_1_antenna_decks.rst).
+- The router's antenna check, and the sign-off command's that reads it, do
+  not add an SRAM input pin's own cumulative ratio (`ANTENNAMAXAREACAR` in the
+  macro's LEF, up to 82 for the address pins): on the eighth pass a stricter
+  copy of the kit's antenna deck (from the sign-off command's guide: a diode
+  protects a gate at a layer only if the metals up to that layer join them),
+  run by hand, flagged 4 gates inside SRAM macros at 202.5 to 227.6 against
+  200, where the router read 196.13 for bank 0's `B_DIN[2]` and the LEF adds
+  15.47 (sum 211.6, the deck's 211.9); the kit's deck as installed finds 0
+  (runs/drc_1_antenna_decks.rst). From c84f402 the diode stage
+  (`flow/diodes.tcl`) judges every SRAM input by that sum and put 8 diodes
+  on the ninth pass, whose GDS the stricter deck passes. The stage trusts the
+  LEF's own ratios (buffer memory 1's `A_ADDR[6]`, 225.7 by the sum, was not
+  flagged by the deck), its 10% margin is a choice, and neither deck runs in
+  `make signoff`; it adds its diodes after the ECO, so the ECO's timing does
+  not see them (the sign-off command does).
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
@@ -333,7 +355,8 @@ steps) in 201 seconds on 15 cores with nothing beside it (195 seconds for 46ea43
 finish and view stages of the clean checkout; 234 seconds for d481d0c).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
-`make place`, `make route`, `make finish` (fill, seal ring, GDS), `make views`
+`make place`, `make route`, `make eco`, `make diodes` (antenna diodes at SRAM
+inputs, after the ECO), `make finish` (fill, seal ring, GDS), `make views`
 (hand-off views: GDS, abstract LEF, netlist, SDC, and a Liberty model and SPEF
 for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
