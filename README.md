@@ -350,9 +350,9 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit 1d35855 with an empty HOME it passed (7 of 7
-steps) in 201 seconds on 15 cores with nothing beside it (195 seconds for 46ea437, beside the
-finish and view stages of the clean checkout; 234 seconds for d481d0c).
+placed database. In a fresh clone of commit 34c47f3 with an empty HOME it passed (7 of 7
+steps) in 210 seconds on 15 cores, beside an ECO run (201 seconds for 1d35855 with nothing beside
+it; 234 seconds for d481d0c).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make eco`, `make diodes` (antenna diodes at SRAM
