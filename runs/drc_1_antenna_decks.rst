@@ -63,3 +63,9 @@ edges, and has not been tried. The kit's deck, the sign-off command and the rout
 The stricter copy was made from the kit's deck with the three ``sed`` substitutions of the guide
 in a scratch folder; neither deck is in the repository, and neither run is part of ``make
 signoff``.
+
+Since ``c84f402`` a stage after the ECO (``flow/diodes.tcl``) puts a diode beside each SRAM input
+whose router ratio plus the pin's own LEF ratio comes within 10% of the limit; on the ninth
+pass it placed 8, and the stricter copy found 0 markers on that pass's GDS
+(``signoff_14_ninth_pass.rst``). The guide's remedy, a diode at every macro input before global
+routing, is still not in the flow.

@@ -390,7 +390,7 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_13_clean_checkout
-   * - ninth pass (c84f402): the clean checkout's layout with the diode stage after the ECO (8 antenna diodes at SRAM inputs)
+   * - ninth pass (c84f402): the clean checkout's layout with the diode stage after the ECO (8 antenna diodes at SRAM inputs); a clean checkout of c84f402 (128.8 minutes) gave identical databases
      - sign-off (SIGNOFF PASS)
      - +0.243 (sign-off)
      - 0 (sign-off)

@@ -28,7 +28,7 @@ the changed ``flow/eco.tcl``, whose only change is the name of the file it write
 ``flow/stage.sh``, checked first against the stored hash of the unchanged script). ``make views``
 then ran the diode stage (249 s), finish and the three views; then ``signoff run
 signoff/htt.toml -j 8 --record --out build/signoff/full`` (00:42:37 to 01:07:51) and ``make
-signoff-checks``. A clean checkout of ``c84f402`` runs ``make signoff`` from an empty build
+signoff-checks``. A clean checkout of ``c84f402`` then gave the same layout from an empty build
 (below).
 
 The diode stage judged 3,002 SRAM input pins and named 8, on 7 nets, with the router's ratio and
@@ -86,6 +86,22 @@ The layout picture ``layout_routed.png``, the IR maps ``ir_vdd.png`` and ``ir_vs
 Clean checkout of c84f402
 -------------------------
 
-``make signoff`` in a fresh clone of ``c84f402`` with an empty build started at 00:30:15 UTC on
-2026-12-28. Its global-routing and routed databases are identical to those of the clean checkout
-of ``1e82c63`` (MD5 compared); it had reached the ECO when this was written.
+``make signoff`` ran in a fresh clone of ``c84f402`` (the branch's head; ``main`` merged it in
+``ade1e0a`` with no change to the flow) with an empty build, on 15 cores, from 00:30:15 to
+02:39:03 UTC on 2026-12-28, beside the ninth pass's run, its stricter antenna deck and a CI run
+for its first 50 minutes. It exited 0::
+
+    SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and ``make signoff-checks`` passed every own check with the figures above. Its global-routing,
+routed, ECO (``final_eco.odb``) and final databases are identical byte for byte to those of the
+clean checkout of ``1e82c63`` (the first three) and of the ninth pass (the last two), as are its
+``final.def``, layout picture and IR maps; its filled GDS differs from the ninth pass's only in
+the date fields of the headers (the library's record and 423 structures'), and the figures it
+recorded equal the committed ``runs/signoff.csv``. So the ninth pass's figures stand for a clean
+checkout of the committed flow.
+
+Time: synthesis to global routing 9.1 minutes, detailed routing 30.7 (1,839 s), the ECO 43.0
+(2,578 s), the diode stage 4.1 (246 s), finish 6.8 (410 s), the views 1.8, the sign-off command
+26.1 (02:05:47 to 02:31:53; ``drc`` 1,564 s, ``mutants`` 1,364 s, ``lvs`` 1,024 s), the own
+checks 5.4: 128.8 minutes in all.

@@ -75,11 +75,14 @@ whose net, by the router's ratio plus the pin's own ratio from the macro's LEF,
 comes within 10% of the limit: 8 diodes on 7 nets. The router's check and the
 sign-off command leave that own ratio out; a stricter copy of the kit's
 antenna deck, run by hand, flagged 4 SRAM input gates over 200 on the eighth
-pass's GDS and none on the ninth's (runs/drc_1_antenna_decks.rst). The ninth
+pass's GDS (runs/drc_1_antenna_decks.rst) and none on the ninth's. The ninth
 pass ran on a copy of the clean checkout's build, with the ECO's result reused
 (its script changed only in the name of the file it writes); `make signoff`
-from a clean checkout of c84f402 started at 00:30 UTC on 2026-12-28 and had
-not ended when this was written (the ninth pass's record gives its state). Its figures equal the
+from a clean checkout of c84f402 then passed in 128.8 minutes (SIGNOFF PASS,
+28 passed, every own check passing) with final and routed databases identical
+byte for byte to the ninth pass's and a GDS that differs only in the headers'
+dates, so the ninth pass's figures stand for a clean checkout of the committed
+flow. Its figures equal the
 eighth pass's but for setup +0.24338 ns (+0.24325), typical hold +0.133 ns
 (+0.134), 44,144 cells (8 more) and 4,519,521 um of wire.
 
@@ -173,33 +176,33 @@ included. Open: nothing in the table; the known weaknesses below stand.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
-| Bench on RTL, 12 runs | every run passes | 16 of 16 items | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Full-rate voting | >= 500 words per 1,000 cycles | 500 | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_words_per_kcycle`) | met |
-| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_latency_cycles`) | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 80%, survivors in doc/verification.rst | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Gate-level bench | synthesized and final netlists | 24 of 24 items | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
-| Setup, all modes and corners | >= 0 | +0.243 ns at slow in `func` and `bist`, +0.753 ns in `shift`, +4.007 ns at typical, +4.70 ns at fast (+4.563 ns on the output paths). Seventh pass +0.171 ns; sixth pass +0.109 ns; fifth full pass -0.448 ns | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass; f738e53, fifth full pass | met |
-| Hold, all modes and corners | >= 0 | +0.062 ns at fast, +0.133 ns typical (+0.134 ns on the eighth pass), +0.125 ns slow. Seventh pass +0.068 ns; sixth pass: -0.040 ns at fast (1 endpoint) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass | met |
-| Clock-pin slew | <= 150 ps at typical | 84.9 ps, none over. f9959ed: 228 ps on 19 pins | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); f9959ed, clone build | met |
-| Port skew | within the window of the mean | 0.296 ns | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.140 / 0.518 ns in `func` and `bist`, 3.195 / 0.572 ns in `shift`; typical 1.978 / 0.332 (`shift` 2.007 / 0.361), fast 1.318 / 0.231 ns (`shift` 1.323 / 0.235). Seventh pass 3.167 / 0.547 ns; sixth pass 3.213 / 0.610 ns | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass; ce6f631, sixth pass | met |
-| Slew, capacitance, fanout | none over | none over in any mode or corner. Trial 16 (trunk on Metal5, full-reroute ECO): 1 slew and 4 capacitance pins; sixth pass: 4 slew and 1 capacitance pin at slow | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); trial 16 (runs/flow_14_trunk_metal5.rst); ce6f631, sixth pass | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Full-rate voting | >= 500 words per 1,000 cycles | 500 | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_words_per_kcycle`) | met |
+| Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_latency_cycles`) | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 80%, survivors in doc/verification.rst | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Gate-level bench | synthesized and final netlists | 24 of 24 items | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Core utilization | 52% at placement | 52.0% by the synthesized cells at the floorplan; 52.9% on the stitched database | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
+| Setup, all modes and corners | >= 0 | +0.243 ns at slow in `func` and `bist`, +0.753 ns in `shift`, +4.007 ns at typical, +4.70 ns at fast (+4.563 ns on the output paths). Seventh pass +0.171 ns; sixth pass +0.109 ns; fifth full pass -0.448 ns | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass; f738e53, fifth full pass | met |
+| Hold, all modes and corners | >= 0 | +0.062 ns at fast, +0.133 ns typical (+0.134 ns on the eighth pass), +0.125 ns slow. Seventh pass +0.068 ns; sixth pass: -0.040 ns at fast (1 endpoint) | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; ce6f631, sixth pass | met |
+| Clock-pin slew | <= 150 ps at typical | 84.9 ps, none over. f9959ed: 228 ps on 19 pins | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); f9959ed, clone build | met |
+| Port skew | within the window of the mean | 0.296 ns | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.140 / 0.518 ns in `func` and `bist`, 3.195 / 0.572 ns in `shift`; typical 1.978 / 0.332 (`shift` 2.007 / 0.361), fast 1.318 / 0.231 ns (`shift` 1.323 / 0.235). Seventh pass 3.167 / 0.547 ns; sixth pass 3.213 / 0.610 ns | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass; ce6f631, sixth pass | met |
+| Slew, capacitance, fanout | none over | none over in any mode or corner. Trial 16 (trunk on Metal5, full-reroute ECO): 1 slew and 4 capacitance pins; sixth pass: 4 slew and 1 capacitance pin at slow | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); trial 16 (runs/flow_14_trunk_metal5.rst); ce6f631, sixth pass | met |
 | Antennas | none | 0 nets by the router's check. A stricter copy of the kit's deck by hand: 0 markers on the ninth pass's GDS, after the diode stage; 4 SRAM input gates at 202.5 to 227.6 against 200 on the eighth pass's, from the macro pins' own ratio that the router's check leaves out (the kit's deck itself: 0 markers) | c84f402, ninth pass (sign-off run; deck by hand, runs/signoff_14_ninth_pass.rst); eighth pass's GDS (runs/drc_1_antenna_decks.rst) | met |
-| Routing rules | none | 6 of 6 items, 0 router violations | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Virus power, typical | recorded | 218.11 mW (macros 90.7, pads 77.5, clock 23.6, logic 15.3, registers 11.0); 218.45 mW on the seventh pass, 218.4 mW on the fifth full pass, 221.2 mW on the fourth | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
-| Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.32 mV), VSS 1.232% (14.78 mV); seventh, sixth and fifth passes VDD 1.527 to 1.528%, fourth 1.584% | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run and `make signoff-checks`) | met, 0.07 points of margin |
-| Density | deck's limits | no window under or over its limit | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met, extra rules outside the command |
-| LVS | match | 26 of 26 items | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
-| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | PASS, 1,620 of 1,683 um on Metal5. Seventh pass: FAIL, 755 of 1,689 um (767.4 um of one stage and 85.4 um of the pad's net on Metal3) | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
-| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
-| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | c84f402, ninth pass; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Routing rules | none | 6 of 6 items, 0 router violations | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Virus power, typical | recorded | 218.11 mW (macros 90.7, pads 77.5, clock 23.6, logic 15.3, registers 11.0); 218.45 mW on the seventh pass, 218.4 mW on the fifth full pass, 221.2 mW on the fourth | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
+| Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.32 mV), VSS 1.232% (14.78 mV); seventh, sixth and fifth passes VDD 1.527 to 1.528%, fourth 1.584% | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run and `make signoff-checks`) | met, 0.07 points of margin |
+| Density | deck's limits | no window under or over its limit | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| DRC | none | 0 markers from the kit's deck and the density rules; the extra rules not run by the command (by hand on the second pass: 0 beyond the kit pads' Pad.fR) | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met, extra rules outside the command |
+| LVS | match | 26 of 26 items | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
+| Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | PASS, 1,620 of 1,683 um on Metal5. Seventh pass: FAIL, 755 of 1,689 um (767.4 um of one stage and 85.4 um of the pad's net on Metal3) | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass | met |
+| Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,697 and 1,698 flops shift both patterns; 8,856 reset cycles, none unknown | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`) | met |
+| Die area (goal) | the outline of the freeze | 10,799,915 um2 (sign-off `die_area_um2` 1.08e+07), the outline of the freeze held by the floorplan | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 
 ## Known weaknesses
 
@@ -362,6 +365,10 @@ for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
 `make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
 
+`make signoff` from a clean checkout of c84f402, the committed flow, took
+128.8 minutes on 15 cores (runs/signoff_14_ninth_pass.rst): synthesis to global
+routing 9.1, detailed routing 30.7, the ECO 43.0, the diode stage 4.1, finish
+6.8, views 1.8, the sign-off command 26.1 and the own checks 5.4.
 `make signoff` from a clean checkout of 1e82c63 (the flow of df5135b) took
 128.3 minutes on 15 cores, beside two four-thread KLayout runs and, during finish, a CI run:
 synthesis to global routing 9.4, detailed routing 30.6, the ECO 43.4, finish
