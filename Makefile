@@ -11,6 +11,8 @@ STAGE = flow/stage.sh
 B = $(FLOW_BUILD)
 K_VALUES = 6 8 10
 SIGNOFF_CORES ?= 8
+# A Python with the klayout module
+PYTHON_EXE ?= python3
 
 .PHONY: all synth synth-k floorplan macros scan pdn place stitch resize cts route eco diodes finish views signoff \
   check-floorplan clean-flow
@@ -101,7 +103,7 @@ ci:
 	scripts/ci.sh
 
 # The project's own sign-off checks on the final database, netlist and GDS
-.PHONY: signoff-checks scan-shift clock-report check-trunk check-tm2 xcheck-netlist
+.PHONY: signoff-checks scan-shift clock-report check-trunk check-tm2 check-antenna check-antenna-case xcheck-netlist
 signoff-checks:
 	SPEF=$(B)/views/htt_chip_%c.spef scripts/signoff_checks.sh $(B)/final.odb "" $(B)/final.gds
 
@@ -122,6 +124,22 @@ check-tm2:
 	$(PYTHON_EXE) tests/cases/check_tm2_case.py build/checks/tm2_case
 	$(PYTHON_EXE) scripts/check_tm2.py build/checks/tm2_case/check_tm2_allowed.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py build/checks/tm2_case/check_tm2_violation.gds
+
+# Both antenna decks on the final GDS
+check-antenna:
+	scripts/check_antenna.sh $(B)/final.gds htt_chip build/checks/antenna
+
+# The decks pass the allowed case, and the check fails on a gate with no diode (both decks)
+# and on one whose diode joins it only through Metal2 (the stricter deck alone)
+check-antenna-case:
+	$(PYTHON_EXE) tests/cases/check_antenna_case.py build/checks/antenna_case
+	scripts/check_antenna.sh build/checks/antenna_case/check_antenna_allowed.gds antenna_case build/checks/antenna_case/allowed
+	! scripts/check_antenna.sh build/checks/antenna_case/check_antenna_plain.gds antenna_case build/checks/antenna_case/plain \
+	  > build/checks/antenna_case/plain.log
+	grep -q 'FAIL, kit deck [1-9][0-9]* markers.*, strict deck [1-9]' build/checks/antenna_case/plain.log
+	! scripts/check_antenna.sh build/checks/antenna_case/check_antenna_late.gds antenna_case build/checks/antenna_case/late \
+	  > build/checks/antenna_case/late.log
+	grep -q 'FAIL, kit deck 0 markers, strict deck [1-9]' build/checks/antenna_case/late.log
 
 xcheck-netlist: synth
 	scripts/reset_xcheck.sh --netlist $(B)/synth.v

@@ -35,6 +35,8 @@ reset_xcheck  ``scripts/reset_xcheck.sh``      final netlist                    
               ``--netlist``                                                       reset
 utilization   ``scripts/check_floorplan.tcl``  placed database before the tree    utilization, macros, pads, chains
                                                                                   and layers meet the floorplan
+antenna       ``scripts/check_antenna.sh``     final GDS                          no marker from the kit's antenna
+                                                                                  deck nor from its stricter copy
 ============  ===============================  =================================  =====================================
 
 The environment variables ``PLACED_DB`` (default ``build/flow/stitch.odb``),
@@ -149,6 +151,32 @@ shapes are all included on a GDS. On a database (``.odb``) only the wires are
 read, not the shapes inside cells, which is enough to check a grid before the
 GDS exists. The gaps are listed in ``build/checks/tm2``.
 
+Antenna decks
+-------------
+
+``scripts/check_antenna.sh GDS TOPCELL OUTDIR`` runs two KLayout decks on the
+GDS, side by side, each on one core in deep mode: the kit's antenna deck
+(``antenna.drc`` of the kit's KLayout rule decks) as installed, and a stricter
+copy of it that the script writes into ``OUTDIR`` at run time with the three
+edits that the sign-off command's guide gives for IHP SG13G2 (its chapter on
+closing, ihp-sg13g2). The kit's deck marks a gate as protected when a diode of
+over 0.16 um2 is joined to it anywhere, and then holds its cumulative ratio to
+the Ant.e and Ant.f limits (20,000 and 500); it counts a cell's drain, which
+the top metals may be all that joins, as such a diode. The copy sets each
+layer's ratio to zero only where a diode is joined to the gate by the layers
+up to that one, and holds every sum to the Ant.b and Ant.d limits (200 and
+20). The router's antenna check and the sign-off command's, which reads it, do
+not add a macro input pin's own cumulative ratio from the macro's LEF
+(``ANTENNAMAXAREACAR``); the decks read the macro's drawn gates in the GDS, so
+the stricter copy sees the sum.
+
+The check fails when either deck exits non-zero, when its log does not reach
+the last rule (Ant.i), when its report lacks one of the 31 rules, and on any
+marker. It prints each deck's marker count by rule. ``make check-antenna``
+runs it on ``build/flow/final.gds``; ``scripts/signoff_checks.sh`` starts it
+first, in the background, and reads its verdict last. On the 10.8 mm2 chip each
+deck takes about 20 minutes.
+
 IR drop maps
 ------------
 
@@ -219,10 +247,24 @@ reset_xcheck.sh    ``tests/cases/reset_xcheck_unknown.sh`` on        all 8856 ch
                    pad driven unknown
 signoff_checks.sh  the default inputs before ``final.odb``           every line but utilization fails
                    exists
+check_antenna.sh   ``tests/cases/check_antenna_case.py`` writes      the allowed layout passes; on the plain
+                   three GDS files (``make check-antenna-case``,     one both decks give 7 markers (Ant.b,
+                   which CI runs)                                    Metal1 to TopMetal2); on the late one
+                                                                     the kit's deck gives 0 and the stricter
+                                                                     copy 7
+check_antenna.sh   a missing GDS, and a relative report path that    each fails, the second with both
+                   KLayout wrote nowhere (first version)             reports unread
 =================  ================================================  =========================================
 
-The layouts of ``check_tm2_case.py`` are generated at run time and not kept in
-the repository. The allowed layout holds the near misses, each of which the
+The layouts of ``check_tm2_case.py`` and ``check_antenna_case.py`` are generated
+at run time and not kept in the repository. Each antenna case gate is 1 x 1 um of
+GatPoly over Activ. The allowed layout holds a gate on 100 um2 of Metal1 (ratio
+100) and a gate on 300 um2 of Metal1 with a 1 um2 diode contacted to that same
+Metal1. The plain layout adds a gate on 300 um2 of Metal1 with no diode; the
+late one adds a gate on 300 um2 of Metal1 whose diode sits on a Metal1 island of
+its own, joined to the gate's Metal1 only through Via1 and Metal2.
+
+In ``check_tm2_case.py``, the allowed layout holds the near misses, each of which the
 rule must pass: lines of 4 um and of exactly 5 um at 3 um spacing over 100 um,
 10 um lines 4 um apart over only 40 um, and 10 um lines exactly 5 um apart over
 100 um. The other adds a 20 um ring segment and a 10 um strap 4 um apart over

@@ -26,6 +26,7 @@ function_checks() {
   step cases python3 model/gen_cases.py --check
   step model python3 -m pytest -q tests/test_model.py
   step reset_xcheck sh scripts/reset_xcheck.sh
+  step antenna_case make check-antenna-case
   step signoff_function signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 }
 

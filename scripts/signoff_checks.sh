@@ -25,6 +25,11 @@ result() {
   fi
 }
 
+# Antenna decks on the GDS, in the background: about 20 minutes on two cores
+echo "signoff_checks: antenna decks on $gds (log $logs/check_antenna.log)"
+scripts/check_antenna.sh "$gds" "${TOPCELL:-htt_chip}" "$out/antenna" > "$logs/check_antenna.log" 2>&1 &
+antenna_pid=$!
+
 # Scan shift through every chain
 echo "signoff_checks: scan shift on ${netlist:-$database} (log $logs/scan_shift.log)"
 scan_input=${netlist:-$database}
@@ -115,6 +120,15 @@ else
 fi
 figure=$(awk '/^utilization/ {getline; print $1 " % utilization"}' "$logs/check_floorplan.log")
 result utilization "$verdict" "${figure:-$(tail -1 "$logs/check_floorplan.log")}"
+
+# The antenna decks started above
+if wait "$antenna_pid"; then
+  verdict=PASS
+else
+  verdict=FAIL
+fi
+figure=$(grep '^check_antenna: [A-Z]*,' "$logs/check_antenna.log" | tail -1 | sed 's/^check_antenna: [A-Z]*, //')
+result antenna "$verdict" "${figure:-$(tail -1 "$logs/check_antenna.log")}"
 
 echo "signoff_checks: $failures failed, summary in $summary"
 if [ "$failures" -gt 0 ]; then
