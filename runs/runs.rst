@@ -399,6 +399,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_14_ninth_pass
+   * - clean checkout of e1c15ea (the flow of c84f402, with the own antenna check in ``make signoff-checks``): ``make signoff`` from an empty build, 144.5 minutes; databases identical to the ninth pass's
+     - sign-off (SIGNOFF PASS)
+     - +0.243 (sign-off)
+     - 0 (sign-off)
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_15_antenna_check
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -65,7 +65,19 @@ small for the pads and bank rows:
 ## Status
 
 The design is **signed off** by the sign-off command on the ninth pass
-([runs/signoff_14_ninth_pass.rst](runs/signoff_14_ninth_pass.rst)):
+([runs/signoff_14_ninth_pass.rst](runs/signoff_14_ninth_pass.rst)), and
+`make signoff` from a clean checkout of e1c15ea passed again, with the own
+antenna check now part of it
+([runs/signoff_15_antenna_check.rst](runs/signoff_15_antenna_check.rst)):
+`SIGNOFF PASS htt: 28 passed` and every own check passing, in 144.5 minutes,
+with routed and final databases identical byte for byte to the ninth pass's
+and a GDS that differs only in its dates. From e1c15ea the own check
+`antenna` (`scripts/check_antenna.sh`) runs the kit's antenna deck and the
+stricter copy of it from the sign-off command's guide on the final GDS: both
+give 0 markers on the ninth pass, and the stricter one 40 on the eighth
+pass's GDS, before the diode stage.
+
+The ninth pass's sign-off run:
 `SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels,
 faults, record`, in `func`, `shift` and `bist` at slow, typical and fast, with
 every own check passing. The ninth pass is the eighth pass's layout, rebuilt
@@ -176,7 +188,7 @@ included. Open: nothing in the table; the known weaknesses below stand.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | e1c15ea, clean checkout (`make signoff`, the ninth pass's layout); c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
 | Bench on RTL, 12 runs | every run passes | 16 of 16 items | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Full-rate voting | >= 500 words per 1,000 cycles | 500 | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_words_per_kcycle`) | met |
 | Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_latency_cycles`) | met |
@@ -192,7 +204,7 @@ included. Open: nothing in the table; the known weaknesses below stand.
 | Port skew | within the window of the mean | 0.296 ns | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Clock insertion delay, skew (own limits) | <= 3.5 ns, <= 0.6 ns | slow 3.140 / 0.518 ns in `func` and `bist`, 3.195 / 0.572 ns in `shift`; typical 1.978 / 0.332 (`shift` 2.007 / 0.361), fast 1.318 / 0.231 ns (`shift` 1.323 / 0.235). Seventh pass 3.167 / 0.547 ns; sixth pass 3.213 / 0.610 ns | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (`make signoff-checks`); ce9556b, seventh pass; ce6f631, sixth pass | met |
 | Slew, capacitance, fanout | none over | none over in any mode or corner. Trial 16 (trunk on Metal5, full-reroute ECO): 1 slew and 4 capacitance pins; sixth pass: 4 slew and 1 capacitance pin at slow | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); trial 16 (runs/flow_14_trunk_metal5.rst); ce6f631, sixth pass | met |
-| Antennas | none | 0 nets by the router's check. A stricter copy of the kit's deck by hand: 0 markers on the ninth pass's GDS, after the diode stage; 4 SRAM input gates at 202.5 to 227.6 against 200 on the eighth pass's, from the macro pins' own ratio that the router's check leaves out (the kit's deck itself: 0 markers) | c84f402, ninth pass (sign-off run; deck by hand, runs/signoff_14_ninth_pass.rst); eighth pass's GDS (runs/drc_1_antenna_decks.rst) | met |
+| Antennas | none | 0 nets by the router's check. Own check `antenna`: the kit's deck 0 markers and its stricter copy 0 on the ninth pass's GDS, after the diode stage; on the eighth pass's GDS the stricter copy gives 40 (4 SRAM input gates at 202.5 to 227.6 against 200, from the macro pins' own ratio that the router's check leaves out) and the kit's deck 0 | e1c15ea, clean checkout (`make signoff-checks`, runs/signoff_15_antenna_check.rst); c84f402, ninth pass (sign-off run); eighth pass's GDS (runs/drc_1_antenna_decks.rst, runs/signoff_15_antenna_check.rst) | met |
 | Routing rules | none | 6 of 6 items, 0 router violations | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Virus power, typical | recorded | 218.11 mW (macros 90.7, pads 77.5, clock 23.6, logic 15.3, registers 11.0); 218.45 mW on the seventh pass, 218.4 mW on the fifth full pass, 221.2 mW on the fourth | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass; f738e53, fifth full pass; cc0d983, fourth full pass | recorded |
 | Static IR drop at virus power | <= 1.6% per rail | VDD 1.527% (18.32 mV), VSS 1.232% (14.78 mV); seventh, sixth and fifth passes VDD 1.527 to 1.528%, fourth 1.584% | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run and `make signoff-checks`) | met, 0.07 points of margin |
@@ -209,11 +221,16 @@ included. Open: nothing in the table; the known weaknesses below stand.
 - The kit's extra DRC rules (among them its well, latch-up and minimum-area
   rules) are left out of the sign-off run, as a release of over 10,000 cells
   leaves them out: run flat on one core they had not finished after four hours
-  and 45 minutes on the first full pass. The kit's whole deck, extra rules
-  included, run by hand in deep mode on the second full pass's GDS, found
-  nothing but the 906 Pad.fR markers at the kit's pads
-  (runs/signoff_2_clean_checkout.rst); that hand run is not the sign-off
-  command's verdict.
+  and 45 minutes on the first full pass. On the ninth pass's GDS the command
+  with the extra rules switched on ended four of its six extra decks with no
+  marker (three latch-up rules; metal, fill and slit rules), while the well,
+  implant and gate part and the latch-up rules `LU.c` and `LU.c1` had not
+  finished after 150 minutes (runs/signoff_15_antenna_check.rst). The kit's
+  whole deck, run by hand in deep mode, found nothing but the 906 Pad.fR
+  markers at the kit's pads in its 37 rule tables, on the second full pass's
+  GDS (runs/signoff_2_clean_checkout.rst) and on the ninth pass's (where its
+  full rule set had not ended after two hours); those hand runs are not the
+  sign-off command's verdict.
 - Setup closes only through the ECO, with +0.243 ns of margin at slow on the
   eighth pass (+0.171 ns on the seventh, where its upsizing round left -0.10 ns from the peak finder's
   `early_q[5]` register (an `sg13g2_sdfrbpq_1` on 0.318 pF) to the
@@ -325,9 +342,13 @@ included. Open: nothing in the table; the known weaknesses below stand.
   (`flow/diodes.tcl`) judges every SRAM input by that sum and put 8 diodes
   on the ninth pass, whose GDS the stricter deck passes. The stage trusts the
   LEF's own ratios (buffer memory 1's `A_ADDR[6]`, 225.7 by the sum, was not
-  flagged by the deck), its 10% margin is a choice, and neither deck runs in
-  `make signoff`; it adds its diodes after the ECO, so the ECO's timing does
-  not see them (the sign-off command does).
+  flagged by the deck), and its 10% margin is a choice; it adds its diodes
+  after the ECO, so the ECO's timing does not see them (the sign-off command
+  does). From e1c15ea both decks run in `make signoff` as the own check
+  `antenna`, which judges the GDS itself; they take about 20 minutes on two
+  cores, beside the other own checks. The stricter deck is a copy of the
+  kit's with three edits from the sign-off command's guide, not a deck of
+  the kit's own.
 - The sign-off command notes 906 Pad.fR markers (recommended 7 um exit from a
   bond pad) inside the kit's pad cells, where the bond pad meets its I/O cell,
   and does not count them.
@@ -353,9 +374,11 @@ model's own tests, the four-state reset check and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of commit 34c47f3 with an empty HOME it passed (7 of 7
-steps) in 210 seconds on 15 cores, beside an ECO run (201 seconds for 1d35855 with nothing beside
-it; 234 seconds for d481d0c).
+placed database, and from e1c15ea checks the antenna check on its three case
+layouts (`make check-antenna-case`). In a fresh clone of commit e1c15ea with an
+empty HOME it passed (8 of 8 steps) in 270 seconds on 15 cores, beside a
+`make signoff` run and two DRC runs (34c47f3: 7 of 7 in 210 seconds, beside an
+ECO run; 201 seconds for 1d35855 with nothing beside it).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make eco`, `make diodes` (antenna diodes at SRAM
@@ -363,7 +386,14 @@ inputs, after the ECO), `make finish` (fill, seal ring, GDS), `make views`
 (hand-off views: GDS, abstract LEF, netlist, SDC, and a Liberty model and SPEF
 for each corner, one session a corner), `make signoff` (a clean rebuild to GDS,
 then `signoff run signoff/htt.toml` in full and the project's own checks through
-`make signoff-checks`), and the unit benches with `tests/unit/run.sh`.
+`make signoff-checks`), `make check-antenna` (both antenna decks on the final
+GDS), and the unit benches with `tests/unit/run.sh`.
+
+`make signoff` from a clean checkout of e1c15ea took 144.5 minutes on 15 cores,
+beside a CI run and two DRC runs (runs/signoff_15_antenna_check.rst): synthesis
+to global routing 9.2, detailed routing 31.6, the ECO 44.7, the diode stage 4.2,
+finish 6.9, views 1.9, the sign-off command 26.0 and the own checks 20.5 (the
+antenna decks; the other checks took 5.4).
 
 `make signoff` from a clean checkout of c84f402, the committed flow, took
 128.8 minutes on 15 cores (runs/signoff_14_ninth_pass.rst): synthesis to global
