@@ -325,9 +325,12 @@ Run                                        Result    Figures
                                                      start
 =========================================  ========  =============================================================
 
-Together the runs simulate for 25 s in the sign-off bench check on two cores
-and 29 s on its default count, against its limit of 40 s. The longest,
-``+test=resets``, takes about 5 s.
+Together the runs simulate for 18.9 s by the sign-off command's figure
+``rtl_simulation_s`` (``make signoff`` from a clean checkout of ``e1c15ea``),
+against its limit of 40 s; run one after another by hand from that build's
+bench binary they took 18.3 s. The longest, ``+test=resets``, took 3.7 s,
+and ``+test=spi`` 2.5 s. An earlier bench took 25 s in the sign-off bench check
+on two cores and 29 s on its default count.
 
 Each check was seen to fail once on a bad input. A copy of ``random1`` with
 one expected output bit changed failed at that cycle, the same copy with one

@@ -359,9 +359,12 @@ included. Open: nothing in the table; the known weaknesses below stand.
   (the own report takes the latest and earliest arrival over every register and
   macro clock pin at one corner; the command judges clock-pin slew and the
   registers on port paths against their mean).
-- The bench takes about 36 s of its 40 s budget; the SDC and the crossing
-  entries name four synthesized nets; three mutants survive that no functional
-  run reaches (doc/verification.rst).
+- The SDC and the crossing entries name four synthesized nets; three mutants
+  survive that no functional run reaches (doc/verification.rst). The bench's
+  twelve runs take 18.9 s together by the sign-off command's figure
+  (`rtl_simulation_s`, clean checkout of e1c15ea) against its 40 s limit, and
+  18.3 s run one after another by hand from that build's binary; the first full
+  pass's bench took about 36 s.
 
 ## Building and testing
 
