@@ -88,6 +88,40 @@ Plusargs                                  What it checks                        
                                           macro, and every port's fail bit seen in ``BIST_FAIL_MAP``.
 ========================================  ========================================================================  ====================
 
+Test-mode runs
+~~~~~~~~~~~~~~
+
+Two more runs of the same bench stand in ``signoff/htt.toml`` as an extra
+bench (``[[extra_bench]]``), since the design description holds the most runs
+that the bench check allows. The sign-off command counts them for coverage and
+mutants, and not at a release. They check the rule of the specification
+(section Scan) that every macro port is disabled in test mode. The SRAM models
+in ``tests/models`` read a window from ``+sram_quiet_from_ns`` and
+``+sram_quiet_ns`` and fail (``BENCH FAIL`` and ``$error``) on any ``MEN`` or
+``BIST_MEN`` pin that is high inside it, at each clock edge, each rising
+enable, and the window's start. The bench raises ``test_mode`` two cycles
+before the window and lowers it two cycles after, with ``scan_en`` at 0.
+
+========================================================================  ================================================================
+Plusargs                                                                  What it checks
+========================================================================  ================================================================
+``+test=quiet +sram_quiet_from_ns=80000 +sram_quiet_ns=20000``            Echo traffic with seeds until the first processed frame plus
+                                                                          100 cycles, so that banks and buffers are written and read,
+                                                                          then 2,000 cycles of test mode; after it, ``ID`` reads back.
+``+test=quiet_bist +sram_quiet_from_ns=200000 +sram_quiet_ns=150000``     BIST started under soft reset, then 15,000 cycles of test mode
+                                                                          across its port A and port B passes; BIST still ends, and
+                                                                          fails, since its reads in the window found the macros off.
+========================================================================  ================================================================
+
+Both pass on the RTL. With the gate of port A's ``MEN`` removed in every bank
+(``a_men & 1'b1``), ``quiet`` fails at 80,000 ns on bank 0's model; with the
+gate of port B's ``BIST_MEN`` removed (``b_bist_men & ~1'b0``), ``quiet_bist``
+fails at 220,425 ns. The twelve runs of the design description pass on both
+changed copies, which is why the mutants of those gates survived before.
+With them the coverage check reads 99.4% of lines and 99.3% of branches, where
+the twelve runs alone reach 99.4% and 97.8%. The gate-level check runs only the
+twelve runs of the design description. The two runs take 0.2 s and 0.6 s.
+
 Case runs
 ~~~~~~~~~
 
@@ -346,13 +380,19 @@ missing marker of the ``markers`` case were seen to fail on the mutants below.
 Mutants
 ~~~~~~~
 
-The sign-off mutant check catches 27 of the 30 mutants drawn over all modules
-(26 are needed) and 16 of the 20 drawn in control logic (14 are needed). The
-``markers`` run catches a frame-lock candidate that never expires. The fault
-run catches BIST compare paths and BIST clock gates disabled in one bank or
-port. The register sweep catches a geometry write decode that also writes
-``GEOMETRY_B[34]``, and the track-list reads of the ``lists`` case catch a read
-decode that returns the wrong entry. These mutants survive:
+The sign-off mutant check catches 28 of the 30 mutants drawn over all modules
+(26 are needed) and 17 of the 20 drawn in control logic (14 are needed), with
+the test-mode runs (above) counted; the twelve runs of the design description
+alone, which is what binds at a release, catch 27 and 16. The test-mode runs
+catch the two mutants that take ``test_mode`` out of the gating of a bank's
+``BIST_MEN`` on port B (``quiet_bist``) and of its ``MEN`` on port A
+(``quiet``). The ``markers`` run catches a frame-lock candidate that never
+expires. The fault run catches BIST compare paths and BIST clock gates
+disabled in one bank or port. The register sweep catches a geometry write
+decode that also writes ``GEOMETRY_B[34]``, and the track-list reads of the
+``lists`` case catch a read decode that returns the wrong entry. These mutants
+survive (sign-off run of the branch ``trial-22-quiet-macros`` on the clean
+checkout of ``e1c15ea``'s build, and of the commit that merged it):
 
 ==============================================================  ===============================================================
 Mutant                                                          Reason it survives
@@ -360,18 +400,22 @@ Mutant                                                          Reason it surviv
 ``htt_vote``: bit 3 of the reset value of ``vote_valid_q``      A stray vote valid in bank 3 at reset leaves no bit that the
 inverted                                                        ``lists`` case (minimum count 0) can see, so the bank sweep
                                                                 after the reset appears to overwrite it.
-``htt_sram_2p``: ``~test_mode`` stuck in the gating of          Every functional run holds ``test_mode`` at 0. Only a run in
-``MEN`` and ``BIST_MEN`` (two mutants)                          test mode can show it, which is the scan shift simulation.
 ``htt_clock_gate``: clock inverted at the gate of               The entry then loads half a cycle early, and every SPI read and
 ``GEOMETRY_A[39]``                                              datapath read still sees the same value. Only timing analysis
                                                                 of the netlist can show it.
-``htt_bank``: BIST clock gate enable of bank 6 taken from       The normal and the fault BIST runs give the same results, so
-an inverted compare flag                                        the gate appears to change only clock power.
-``htt_bank``: ``check_b_2_q`` of bank 5 never reset             Mutant runs start from zeros, the reset value. Only a start
-                                                                from random state, as in the gate-level runs, can show it.
-``htt_spi``: ``write_q`` never reset                            As above. The command bit is also shifted in at edge 1 of a
-                                                                transfer before it is used.
+``htt_bank``: BIST clock gate enable of bank 6 taken from       The gate then stays open; the normal and the fault BIST runs
+an inverted compare flag                                        give the same results, so it changes only clock power.
+``htt_bank``: ``check_b_2_q`` of bank 5 never reset             Its clock gate is held open during reset, and it loads
+                                                                ``check_b_1_q``, which is reset, at the first edge, so any
+                                                                start is gone after one reset cycle. Mutant runs start from
+                                                                zeros in any case.
+``htt_spi``: ``write_q`` never reset                            The command bit is shifted into it at edge 1 of every transfer,
+                                                                before any edge that reads it (15, 23 and 47).
 ==============================================================  ===============================================================
+
+The reasons were read from the RTL; no proof was run for them. Before the
+test-mode runs, the two ``test_mode`` gating mutants survived too, since every
+run of the design description holds ``test_mode`` at 0.
 
 
 Limits of the bench

@@ -46,3 +46,15 @@ to_ns = "power_to_ns"
 # the first full pass. A release of over 10,000 cells leaves them out too; the
 # command prints the setting on every run.
 extra_rules = false
+
+# Test-mode runs of the same bench: in test mode every macro port is disabled
+# (specification, Scan). The SRAM models fail on any enable pin that is high in
+# the window that the plusargs give, and the bench holds test_mode high around
+# it: once during echo traffic, once across the BIST's port A and port B passes.
+[[extra_bench]]
+top = "htt_tb"
+files = ["tb/htt_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=quiet +sram_quiet_from_ns=80000 +sram_quiet_ns=20000",
+            "+test=quiet_bist +sram_quiet_from_ns=200000 +sram_quiet_ns=150000"]

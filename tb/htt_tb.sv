@@ -849,6 +849,7 @@ module htt_tb;
   `include "htt_tb_resets.svh"
   `include "htt_tb_spi.svh"
   `include "htt_tb_bist.svh"
+  `include "htt_tb_quiet.svh"
 
   // Main sequence
   initial begin : main
@@ -932,6 +933,10 @@ module htt_tb;
         run_bist((case_list == "") ? "lists" : case_list);
       "bist_fault":
         run_bist_fault();
+      "quiet":
+        run_quiet(1'b0);
+      "quiet_bist":
+        run_quiet(1'b1);
       default:
         fail({"unknown test ", test_name});
     endcase

@@ -200,4 +200,39 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
         end
     end
 
+    // With +sram_quiet_from_ns=T and +sram_quiet_ns=L, every enable pin must
+    // stay low from T for L ns: the bench holds test_mode high around that
+    // window, and in test mode every macro port is disabled (specification,
+    // Scan). Checked at each clock edge and enable edge, and at the window's start.
+    integer quiet_from_ns;
+    integer quiet_ns;
+    reg     quiet_on;
+    wire    quiet_enables = A_MEN | A_BIST_MEN | B_MEN | B_BIST_MEN;
+
+    initial begin
+        quiet_from_ns = 0;
+        quiet_ns = 0;
+        quiet_on = $value$plusargs("sram_quiet_from_ns=%d", quiet_from_ns);
+        if (quiet_on && !$value$plusargs("sram_quiet_ns=%d", quiet_ns))
+            quiet_ns = 0;
+        if (quiet_on) begin
+            #(quiet_from_ns);
+            quiet_check();
+        end
+    end
+
+    task quiet_check;
+        begin
+            if (quiet_on && $realtime >= quiet_from_ns && $realtime <= quiet_from_ns + quiet_ns
+                && quiet_enables !== 1'b0) begin
+                $display("BENCH FAIL SRAM %m: enable pins %b%b%b%b (A_MEN A_BIST_MEN B_MEN B_BIST_MEN) at %0.1f ns in test mode",
+                         A_MEN, A_BIST_MEN, B_MEN, B_BIST_MEN, $realtime);
+                $error("SRAM enable in test mode");
+            end
+        end
+    endtask
+
+    always @(posedge A_CLK or posedge A_BIST_CLK or posedge B_CLK or posedge B_BIST_CLK or posedge quiet_enables)
+        quiet_check();
+
 endmodule
