@@ -408,6 +408,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_15_antenna_check
+   * - f884b83 (the test-mode runs as an extra bench): the whole sign-off command on the clean checkout's build of e1c15ea; layout figures unchanged, mutants 93.3% and 85%
+     - sign-off (SIGNOFF PASS)
+     - +0.243 (sign-off)
+     - 0 (sign-off)
+     - +0.062 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_15_antenna_check
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

@@ -1,5 +1,5 @@
-Own antenna check in make signoff, and a clean checkout of e1c15ea
-==================================================================
+Own antenna check in make signoff, a clean checkout of e1c15ea, and test-mode runs
+==================================================================================
 
 What changed
 ------------
@@ -96,10 +96,54 @@ signoff``.
   (``LU.a``, ``LU.d``, ``LU.d1``) and the metal, metal-fill and slit rules (``M1.c`` to
   ``M5Fil.d``, ``Slt``, ``TM1Fil``, ``TM2Fil``). The well, implant and gate part (``NW``,
   ``PWB``, ``pSD``, ``Gat`` and others) and the latch-up rules ``LU.c`` and ``LU.c1`` had not
-  finished after 150 minutes, as on the first full pass. The setting stays ``false``.
+  finished when the run was stopped at 05:40, after 170 minutes, as on the first full pass. The
+  setting stays ``false``.
 * The kit's ``run_drc.py`` in deep mode, split over four processes, without density (which the
   command runs): ``--run_mode=deep --mp=4 --no_density``, from 03:21 UTC. Its 37 rule tables,
   ``latchup``, ``nwell``, ``pwellblock``, ``psd``, ``gatpoly`` and ``metaln`` among them, ended
   by 03:53 with no marker but the 906 Pad.fR markers inside the kit's pad cells that the command
   notes and does not count. The deck's full rule set (``sg13g2_maximal.drc``), which it ran
-  beside the tables from 03:21, had not ended after two hours.
+  beside the tables from 03:21, had not ended when it was stopped at 05:40, after 139 minutes.
+
+Test-mode runs, and the sign-off run of f884b83
+-----------------------------------------------
+
+Commit ``014d91c`` (branch ``trial-22-quiet-macros``, merged in ``f884b83``) adds two runs of
+the bench as an extra bench in ``signoff/htt.toml``, ``+test=quiet`` and ``+test=quiet_bist``
+(the verification document, section Test-mode runs). They hold ``test_mode`` high around a
+window in which the SRAM models fail on any enable pin that is high: once during echo traffic
+(2,000 cycles), once across the BIST's port A and port B passes (15,000 cycles). Both pass on
+the RTL, in 0.2 and 0.6 s. On hand-made copies of the RTL they fail as they should:
+
+=========================================================  ===================================
+Copy                                                       Result
+=========================================================  ===================================
+``a_men_gated = a_men & 1'b1`` in every bank               ``quiet`` fails at 80,000 ns (bank 0's
+                                                           ``A_MEN`` high); ``quiet_bist`` and
+                                                           ``bist`` pass
+``b_bist_men_gated = b_bist_men & ~1'b0`` in every bank    ``quiet_bist`` fails at 220,425 ns
+                                                           (bank 0's ``B_BIST_MEN`` high);
+                                                           ``quiet`` and ``bist`` pass
+=========================================================  ===================================
+
+``signoff run --only coverage,mutants,gatesim`` on the branch, with the build of the clean
+checkout above (05:22 to 05:35 UTC): coverage 99.4% of lines and 99.3% of branches (97.8% by
+the twelve runs alone); mutants 28 of 30 and 17 of 20 (93.3% and 85%; 27 and 16, 90% and 80%,
+by the twelve runs alone), the two ``test_mode`` gating mutants caught by ``quiet_bist``
+(bank 6's port B ``BIST_MEN``) and ``quiet`` (bank 6's port A ``MEN``); gatesim 24 of 24 (it
+runs the twelve runs alone). A CI run in a fresh clone of ``f884b83`` passed 8 of 8 steps in
+251 s, beside the sign-off run below.
+
+The whole sign-off command then ran on ``f884b83`` (a worktree whose ``build`` was that clean
+checkout's), ``signoff run signoff/htt.toml -j 8 --record``, from 05:40:24 to 06:05:32 UTC, beside the CI
+run above::
+
+    SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures equal the clean checkout's run above (setup +0.243378 ns, hold +0.061856 ns,
+218.11 mW, VDD 1.527%, clock-pin slew 84.867 ps, port skew 0.296 ns, 44,144 cells, DRC 0,
+LVS 26 of 26) but for the function checks' new figures: mutants 93.3% and 85%, branches 99.3%,
+and ``rtl_simulation_s`` 19.05 s (the twelve runs). The 17 figures it recorded equal the
+committed ``runs/signoff.csv``. The own checks were not run again on it: none of them reads the
+bench or the SRAM models of ``tests/models`` (the scan shift and reset checks use the kit's
+SRAM models), and the layout is the one they passed above.

@@ -75,7 +75,12 @@ and a GDS that differs only in its dates. From e1c15ea the own check
 `antenna` (`scripts/check_antenna.sh`) runs the kit's antenna deck and the
 stricter copy of it from the sign-off command's guide on the final GDS: both
 give 0 markers on the ninth pass, and the stricter one 40 on the eighth
-pass's GDS, before the diode stage.
+pass's GDS, before the diode stage. From f884b83 two test-mode runs of the
+bench (an extra bench) check that every macro port is disabled in test mode
+and catch the two `test_mode` gating mutants that had survived; the whole
+sign-off command on f884b83, run on that clean checkout's build, passed too
+(`SIGNOFF PASS htt: 28 passed`; mutants 93.3% and 85%), with the layout's
+figures unchanged.
 
 The ninth pass's sign-off run:
 `SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels,
@@ -188,12 +193,12 @@ included. Open: nothing in the table; the known weaknesses below stand.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | e1c15ea, clean checkout (`make signoff`, the ninth pass's layout); c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed, with the trunk on Metal5. Seventh pass (trunk partly on Metal3): SIGNOFF PASS; sixth pass: SIGNOFF OPEN | f884b83, sign-off run on the build of the clean checkout of e1c15ea; e1c15ea, clean checkout (`make signoff`, the ninth pass's layout); c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run); ce9556b, seventh pass (sign-off run of a195068); ce6f631, sixth pass | met |
 | Bench on RTL, 12 runs | every run passes | 16 of 16 items | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Full-rate voting | >= 500 words per 1,000 cycles | 500 | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_words_per_kcycle`) | met |
 | Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (4,104 before the corridor's stage 4) | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) (`bench_latency_cycles`) | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 80%, survivors in doc/verification.rst | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches by the twelve runs; 99.3% of branches with the two test-mode runs of the extra bench | f884b83, sign-off run on the build of the clean checkout of e1c15ea; c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85% with the test-mode runs (28 of 30, 17 of 20); 90% and 80% by the twelve runs alone, which is what a release counts; survivors in doc/verification.rst | f884b83, sign-off run on the build of the clean checkout of e1c15ea; c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Gate-level bench | synthesized and final netlists | 24 of 24 items | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Equivalence, RTL match, structure, crossings | pass | pass | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
 | Cells (K = 8) | 62,000 ceiling | 27,750 (`size`; 29,954 with the flow's buffers, `synth_cells`) | c84f402, ninth pass and its clean checkout; df5135b, eighth pass and 1e82c63 clean checkout (sign-off run) | met |
@@ -225,11 +230,11 @@ included. Open: nothing in the table; the known weaknesses below stand.
   with the extra rules switched on ended four of its six extra decks with no
   marker (three latch-up rules; metal, fill and slit rules), while the well,
   implant and gate part and the latch-up rules `LU.c` and `LU.c1` had not
-  finished after 150 minutes (runs/signoff_15_antenna_check.rst). The kit's
+  finished when stopped after 170 minutes (runs/signoff_15_antenna_check.rst). The kit's
   whole deck, run by hand in deep mode, found nothing but the 906 Pad.fR
   markers at the kit's pads in its 37 rule tables, on the second full pass's
   GDS (runs/signoff_2_clean_checkout.rst) and on the ninth pass's (where its
-  full rule set had not ended after two hours); those hand runs are not the
+  full rule set had not ended when stopped after 139 minutes); those hand runs are not the
   sign-off command's verdict.
 - Setup closes only through the ECO, with +0.243 ns of margin at slow on the
   eighth pass (+0.171 ns on the seventh, where its upsizing round left -0.10 ns from the peak finder's
@@ -359,8 +364,15 @@ included. Open: nothing in the table; the known weaknesses below stand.
   (the own report takes the latest and earliest arrival over every register and
   macro clock pin at one corner; the command judges clock-pin slew and the
   registers on port paths against their mean).
-- The SDC and the crossing entries name four synthesized nets; three mutants
-  survive that no functional run reaches (doc/verification.rst). The bench's
+- The SDC and the crossing entries name four synthesized nets. Five drawn
+  mutants survive (doc/verification.rst): a reset value that the bank sweep
+  overwrites, a clock inversion at one register gate that only timing can
+  show, a BIST clock gate held open, and two registers without reset that
+  load before any use; their reasons were read from the RTL, not proved. The
+  two test-mode runs that catch the `test_mode` gating mutants (f884b83) are
+  an extra bench, since the design description holds the most runs that the
+  bench check allows: a release counts the twelve runs alone (mutants 90% and
+  80%), and the gate-level check does not run them. The bench's
   twelve runs take 18.9 s together by the sign-off command's figure
   (`rtl_simulation_s`, clean checkout of e1c15ea) against its 40 s limit, and
   18.3 s run one after another by hand from that build's binary; the first full
@@ -378,10 +390,11 @@ model's own tests, the four-state reset check and
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
 placed database, and from e1c15ea checks the antenna check on its three case
-layouts (`make check-antenna-case`). In a fresh clone of commit e1c15ea with an
-empty HOME it passed (8 of 8 steps) in 270 seconds on 15 cores, beside a
-`make signoff` run and two DRC runs (34c47f3: 7 of 7 in 210 seconds, beside an
-ECO run; 201 seconds for 1d35855 with nothing beside it).
+layouts (`make check-antenna-case`). In a fresh clone of commit f884b83 with an
+empty HOME it passed (8 of 8 steps) in 251 seconds on 15 cores, beside a
+sign-off run (e1c15ea: 270 seconds, beside a `make signoff` run and two DRC
+runs; 34c47f3: 7 of 7 in 210 seconds, beside an ECO run; 201 seconds for
+1d35855 with nothing beside it).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make eco`, `make diodes` (antenna diodes at SRAM
