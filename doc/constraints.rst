@@ -23,13 +23,13 @@ File                           Contents
 Modes
 -----
 
-======  =================  ==========  ==========  ===============  ===============================
-Mode    ``rx_clk`` period  test_mode   scan_en     BIST enable reg  What is timed
-======  =================  ==========  ==========  ===============  ===============================
-func    10 ns              0           0           0                frames, SPI, crossings
-shift   40 ns              1           free        free             scan shift and capture
-bist    10 ns              0           0           1                March C- on every macro port
-======  =================  ==========  ==========  ===============  ===============================
+======  =================  ==========  ==========  ============  ==========================================
+Mode    ``rx_clk`` period  test_mode   scan_en     BIST_EN regs  What is timed
+======  =================  ==========  ==========  ============  ==========================================
+func    10 ns              0           0           0             frames, SPI, crossings, BIST enable paths
+shift   40 ns              1           free        free          scan shift and capture
+bist    10 ns              0           0           1             March C- on every macro port
+======  =================  ==========  ==========  ============  ==========================================
 
 In ``shift`` the scan enable is left free, so that both the shift paths and the
 capture paths are timed for setup and hold. The SPI domain then runs on
@@ -38,8 +38,12 @@ the core flops are timed as ordinary ``rx_clk`` paths (the design review, R4).
 The specification's mode table gives ``scan_en`` = 1 for the shift itself,
 which is one of the two cases timed here.
 
-The BIST enable register is ``u_core.bist_en_reg``, the flop that drives
-``BIST_EN`` of every macro.
+The BIST enable registers are the flops that drive ``BIST_EN`` of the macros:
+``bist_en_q`` in each bank (``u_core.g_bank*.u_bank.bist_en_q_reg``) and the
+one that synthesis keeps of the three buffers' (``u_core.u_buffer.g_ram*.bist_en_q_reg``).
+The controller's own ``u_core.bist_en_reg`` is not held, so its paths to these
+registers and to the banks' BIST clock-gate enables are timed at 10 ns in
+``func`` and, to the registers, in ``bist``.
 
 Clocks
 ------
@@ -182,8 +186,8 @@ held read data                      qualified       SPI shift register at edge 2
 Synthesis names a flop after the highest-level net on its output, so some of
 the names in the sign-off configuration are not those of the RTL register. The
 six low address flops of the request appear as ``u_core.reg_list`` and
-``u_core.reg_entry``, the MISO flop as ``core_spi_miso`` and the BIST enable
-register as ``u_core.bist_en_reg``. If a change of the RTL renames one of these
+``u_core.reg_entry``, the MISO flop as ``core_spi_miso`` and the BIST
+controller's enable register as ``u_core.bist_en_reg``. If a change of the RTL renames one of these
 nets, sign-off stops on a name that matches nothing, and you must correct the
 name in the constraints or the configuration.
 
@@ -231,9 +235,9 @@ File                   Exception                                   Reason
 =====================  ==========================================  ==================================================
 ``func.sdc``           case analysis ``test_mode`` = 0             scan, reset bypass and clock mux out of the way
 ``func.sdc``           case analysis ``scan_en`` = 0               scan flops take functional data
-``func.sdc``           case analysis BIST enable = 0               BIST starts only under soft reset
+``func.sdc``           case analysis macros' BIST enable regs = 0  BIST starts only under soft reset
 ``bist.sdc``           case analysis ``test_mode``, ``scan_en`` 0  BIST runs in the functional clocking
-``bist.sdc``           case analysis BIST enable = 1               macros on their BIST ports
+``bist.sdc``           case analysis macros' BIST enable regs = 1  macros on their BIST ports
 ``shift.sdc``          case analysis ``test_mode`` = 1             SPI domain on ``rx_clk``, macros disabled
 ``shift.sdc``          disabled arc A0 to X of the SPI clock mux   ``spi_clk`` not selected
 ``spi.sdc``            disabled arc A1 to X of the SPI clock mux   ``rx_clk`` not selected

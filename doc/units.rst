@@ -75,11 +75,14 @@ frame ``n`` was processed, with ``scan_page`` = ``n mod 2``. The peak finder
 then drives ``scan_valid``, ``scan_addr`` and ``scan_page_out`` to all banks so
 that bin ``a`` is read at edge 2,053 + 2a. It takes the banks' counts, decides
 the peaks, clears the list at edge 2,057 and writes peaks at edge 2,058 + 2a,
-and those of bin 1,023 at edge 4,103.
+and those of bin 1,023 at edge 4,103. ``relock`` stops the scan and its count
+pipeline at the next edge and takes no clear and no count in its own cycle, so
+a relock leaves both lists as they stand (see ``htt_frame``).
 
 ===================  =====  ========  ========================================================
 Port                 Dir    Width     Function
 ===================  =====  ========  ========================================================
+relock               in     1         stop the scan, keep both lists
 scan_start           in     1         start the scan of a page
 scan_page            in     1         page to scan, which is also the list to fill
 min_count            in     5         PEAK_MIN_COUNT
@@ -101,8 +104,8 @@ track_status         out    32        TRACK_STATUS format
 htt_frame
 ---------
 
-Frame lock, frame numbering, the datapath reset and the sweep. Every output is
-registered. Cycle ``c`` of a frame is the cycle that ends at edge ``c + 1`` of
+Frame lock, frame numbering, the datapath reset and the sweep. Every output but
+``relock`` is registered, and ``relock`` is decoded from registers only. Cycle ``c`` of a frame is the cycle that ends at edge ``c + 1`` of
 that frame.
 
 ===================  =====  ========  ========================================================
@@ -128,6 +131,7 @@ read_first           out    1         with ``read_valid`` for slot 0
 read_page            out    1         ``n mod 2`` of the frame being read
 scan_start           out    1         see ``htt_peak``
 scan_page            out    1
+relock               out    1         in the cycle in which the relock marker is registered
 ===================  =====  ========  ========================================================
 
 A relock restarts the frame numbering, so the relock frame is frame 0 with page
@@ -135,8 +139,11 @@ A relock restarts the frame numbering, so the relock frame is frame 0 with page
 ``stray_count``. At a relock ``htt_frame`` stops the buffer, vote and readout
 enables at the next edge, and ``sweep_valid`` rises at that edge. The sweep
 takes port B ahead of the bank operations still in flight, so their writes are
-lost. A scan in flight runs to its end on swept data and fills its list with
-whatever it finds there, while the other list is kept. The readout already in
+lost. ``relock`` is high in the cycle in which the relock marker is
+registered, and at the next edge ``htt_peak`` stops a scan in flight and the
+count pipeline behind it: the list that the scan would clear or fill keeps its
+entries and its count as they stood at the edge that registered the marker, and
+the other list is kept. The readout already in
 the corridor pipeline leaves on ``tx_data`` up to 8 cycles after the relock
 marker is registered.
 

@@ -35,6 +35,7 @@ module htt_core #(
   logic [31:0]         track_status;
 
   logic                dp_reset;
+  logic                relock;
   logic                datapath_reset;
   logic                locked;
   logic [15:0]         stray_count;
@@ -148,6 +149,7 @@ module htt_core #(
     .bist_hold      (bist_hold),
     .marker         (marker),
     .dp_reset       (dp_reset),
+    .relock         (relock),
     .datapath_reset (datapath_reset),
     .locked         (locked),
     .stray_count    (stray_count),
@@ -235,6 +237,7 @@ module htt_core #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .dp_reset       (dp_reset),
+    .relock         (relock),
     .scan_en        (scan_en),
     .scan_start     (scan_start),
     .scan_page      (scan_page),

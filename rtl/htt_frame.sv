@@ -7,6 +7,7 @@ module htt_frame (
   input  logic        bist_hold,
   input  logic        marker,
   output logic        dp_reset,
+  output logic        relock,
   output logic        datapath_reset,
   output logic        locked,
   output logic [15:0] stray_count,
@@ -198,6 +199,7 @@ module htt_frame (
   end
 
   assign dp_reset = dp_reset_q;
+  assign relock = relock_event;
   assign datapath_reset = hold_q;
   assign locked = locked_q;
   assign stray_count = stray_q;

@@ -6,6 +6,7 @@ module htt_peak #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 dp_reset,
+  input  logic                 relock,
   input  logic                 scan_en,
   input  logic                 scan_start,
   input  logic                 scan_page,
@@ -29,6 +30,8 @@ module htt_peak #(
   localparam int PAIRS = (K + 1) / 2;
 
   // Scan the closed page, one bin every second cycle
+  // A relock drops the frame being scanned: the scan and the count pipeline
+  // behind it stop, and the entry counts, overflow counts and entries stay.
   logic       scan_active_q;
   logic       scan_valid_q;
   logic [9:0] scan_addr_q;
@@ -45,6 +48,9 @@ module htt_peak #(
       scan_valid_q  <= 1'b0;
       scan_addr_q   <= '0;
       scan_page_q   <= 1'b0;
+    end else if (relock) begin
+      scan_active_q <= 1'b0;
+      scan_valid_q  <= 1'b0;
     end else if (scan_start) begin
       scan_active_q <= 1'b1;
       scan_valid_q  <= 1'b1;
@@ -82,7 +88,7 @@ module htt_peak #(
       last_q          <= '0;
       last_pending_q  <= 1'b0;
       clear_pending_q <= 1'b0;
-    end else if (dp_reset) begin
+    end else if (dp_reset || relock) begin
       phase_q         <= '0;
       first_q         <= '0;
       last_q          <= '0;
@@ -268,6 +274,10 @@ module htt_peak #(
       fill_page_q <= 1'b0;
       entries_q   <= '0;
       overflow_q  <= '0;
+    end else if (relock) begin
+      // Keep the lists as they stand at the relock: a clear or a count of the
+      // dropped frame's scan in this cycle is not taken, and an entry written
+      // in this cycle lies beyond the count.
     end else if (clear_pending_q) begin
       fill_page_q             <= scan_page_q;
       entries_q[scan_page_q]  <= '0;
