@@ -199,12 +199,14 @@ reference at its pin, and a ``set_max_delay -ignore_clock_latency`` of 10 ns
 with ``set_false_path -hold``.
 
 ``rst_n`` asserts asynchronously and is released into ``rx_clk`` through
-``u_reset_sync``. In the SPI domain it must rise while ``spi_cs_n`` is high,
-and the first ``spi_clk`` edge follows the falling edge of ``spi_cs_n`` by half
-a period. In ``shift`` it reaches every flop directly, and 10 ns is a quarter
-of the scan period. ``spi_cs_n`` releases the SPI transfer logic 50 ns before
-the first ``spi_clk`` edge, so a 10 ns bound leaves the recovery check clear of
-that edge.
+``u_reset_sync``. In the SPI domain a transfer is served if ``rst_n`` rises at
+least 10 ns before its first ``spi_clk`` edge, and ignored if ``rst_n`` rises
+after that edge. ``rst_n`` must not rise in the 10 ns before the first edge,
+which is the bound set on it here. The first ``spi_clk`` edge follows the
+falling edge of ``spi_cs_n`` by half a period. In ``shift`` the reset reaches
+every flop directly, and 10 ns is a quarter of the scan period. ``spi_cs_n``
+releases the SPI transfer logic 50 ns before the first ``spi_clk`` edge, so a
+10 ns bound leaves the recovery check clear of that edge.
 
 Scan shift
 ----------

@@ -64,25 +64,32 @@ Edges         Line           Content
 ============  =============  ============================================================
 
 A write request is issued at rising edge 48 and a read request at rising edge
-16. A transfer that ends before its request edge issues nothing. Edges after 48
-of a write and after 56 of a read are ignored, and ``spi_miso`` is low there.
+16. A write lands in the core at the third ``rx_clk`` edge after edge 48, or at
+the fourth when the request misses the setup of the first. A transfer that
+ends before its request edge issues nothing. Edges after 48 of a write and
+after 56 of a read are ignored, and ``spi_miso`` is low there.
 ``spi_cs_n`` must stay high for at least 100 ns between transfers.
 
 The status byte reports the core-ready flag as seen at edge 16 and the sticky
-error bit. The error bit is set when a write is refused, or a read cannot be
-served, because the core is not ready. It is cleared at edge 24 of a read whose
-status byte reported it, and by ``rst_n``. It is not cleared by ``spi_cs_n``.
+error bit. Bit 6 is the error bit as it stood before edge 16, so a read refused
+at edge 16 is reported by the next read. The error bit is set when a write or
+a read is refused because the core is not ready, and when a read is not
+answered. It is cleared at edge 24 of a read whose status byte reported it, and
+by ``rst_n``. Edge 24 clears the bit only when the read is answered. It is not
+cleared by ``spi_cs_n``.
 
 While the core is not ready (the ``rx_clk`` domain is in chip reset, or the
 previous request has not been acknowledged), a write is refused and changes
 nothing, and a read returns zero data. A write is judged at its edge 48 and a
 read at its edge 16. A stopped ``rx_clk`` is seen at the first request that it
 does not acknowledge: that request is held and is served when the clock runs
-again, and every later transfer is refused until then.
+again, and every later transfer is refused until then. A read accepted at edge
+16 whose data have not returned by edge 24 returns zero data and sets the error
+bit.
 
-A transfer during which ``rst_n`` rises after its first ``spi_clk`` edge is
-ignored as a whole. If ``rst_n`` rises after ``spi_cs_n`` falls but before the
-first ``spi_clk`` edge, no bit is lost and the transfer is served.
+A transfer is served if ``rst_n`` rises at least 10 ns before its first
+``spi_clk`` edge, and ignored as a whole if ``rst_n`` rises after that edge.
+``rst_n`` must not rise in the 10 ns before the first edge.
 
 Registers
 ---------
@@ -97,7 +104,8 @@ Address         Name                 Access  Reset        Fields
 ==============  ===================  ======  ===========  =======================================================
 0x0000          ID                   RO      0x485401KK   bits 7:0 the curvature bin count ``K``
 0x0001          CONTROL              RW      0x00000000   bit 0 soft_reset
-0x0002          BIST_CONTROL         WO      0x00000000   bit 0 start (writing 1 requests a BIST run)
+0x0002          BIST_CONTROL         WO      0x00000000   bit 0 start (writing 1 requests a BIST run),
+                                                          reads as zero
 0x0003          STATUS               RO      see fields   bit 0 locked, 1 sweep_busy, 2 bist_busy, 3 bist_done,
                                                           4 bist_pass, 5 bist_refused, 6 datapath_reset
 0x0004          BIST_RESULT          RO      0x00000000   bits 9:0 fail address, bit 10 fail port (0 A, 1 B),
@@ -133,35 +141,51 @@ Shared resources
 The following cases meet on one address or resource. Each has a defined
 outcome.
 
-==============================================  ================================================================
-Case                                            Outcome
-==============================================  ================================================================
-Geometry write while soft reset is set          Lands at once. This is the intended way to load the tables.
-Geometry write while frames run                 Lands at once. The three frames in flight mix the old and the
-                                                new geometry: a frame voted with one may be filtered with the
-                                                other. Frames that start after the write are exact.
-SPI geometry write and a datapath table read    The write lands at one ``rx_clk`` edge. A read in the same cycle
-in the same cycle                               sees the old entry, and every later read the new one.
-Track-list read while the list fills            The list is cleared at edge 2,057 of the frame and filled in
-                                                scan order. A read returns the entry as it is at the ``rx_clk``
-                                                edge that serves it: either invalid, or the new frame's entry.
-Two track-list or status reads                  Each read is served in order. Each transfer carries one access.
-BIST start while soft reset is 0                Refused. ``STATUS.bist_refused`` is set and nothing else changes.
-BIST start while BIST runs                      Ignored.
-Soft reset cleared while BIST runs              BIST runs to its end. The datapath stays in reset until BIST has
-                                                ended and ``BIST_EN`` has been low for one cycle, and then the
-                                                bank sweep runs.
-Write while the core is not ready               Refused, error bit set, nothing changes.
-Read while the core is not ready                Returns zero data with the error bit set.
-``rst_n`` rises during a transfer               Ignored if it rises after the first ``spi_clk`` edge,
-                                                served if it rises before.
-``spi_cs_n`` rises after a write's edge 48      The write completes. The request and its data are held by
-                                                registers that only ``rst_n`` resets.
-Stray marker                                    Counted in ``STRAY_MARKERS`` and ignored.
-Two markers in a row at a new phase             Relock at the second. That frame is not processed, frames in
-                                                flight are dropped, and output is empty until the next frame
-                                                leaves two frames later.
-==============================================  ================================================================
++------------------------------------------------+-------------------------------------------------------------------+
+| Case                                           | Outcome                                                           |
++================================================+===================================================================+
+| Geometry write while soft reset is set         | Lands at once. This is the intended way to load the tables.       |
++------------------------------------------------+-------------------------------------------------------------------+
+| Geometry, ``PEAK_MIN_COUNT`` or                | Lands at once. The three frames in flight may use either value,   |
+| ``CORRIDOR_WIDTH`` write while frames run      | and a frame voted with the old geometry may be filtered with the  |
+|                                                | new. Frames that start after the write are exact.                 |
++------------------------------------------------+-------------------------------------------------------------------+
+| SPI geometry write and a datapath table read   | The write lands at one ``rx_clk`` edge. A read in the same cycle  |
+| in the same cycle                              | sees the old entry, and every later read the new one.             |
++------------------------------------------------+-------------------------------------------------------------------+
+| Track-list read while the list fills           | The list is cleared at edge 2,057 of the frame and filled in      |
+|                                                | scan order. A read returns the entry as it is at the ``rx_clk``   |
+|                                                | edge that serves it: either invalid, or the new frame's entry.    |
++------------------------------------------------+-------------------------------------------------------------------+
+| Two track-list or status reads                 | Each read is served in order. Each transfer carries one access.   |
++------------------------------------------------+-------------------------------------------------------------------+
+| BIST start while soft reset is 0 and BIST is   | Refused. ``STATUS.bist_refused`` is set and nothing else changes. |
+| idle                                           |                                                                   |
++------------------------------------------------+-------------------------------------------------------------------+
+| BIST start while BIST runs                     | Ignored, whatever ``soft_reset`` is. ``bist_refused`` is not set. |
++------------------------------------------------+-------------------------------------------------------------------+
+| Soft reset cleared while BIST runs             | BIST runs to its end. The datapath leaves reset at the edge after |
+|                                                | ``STATUS.bist_done`` rises, and then the bank sweep runs.         |
++------------------------------------------------+-------------------------------------------------------------------+
+| Write while the core is not ready              | Refused, error bit set, nothing changes.                          |
++------------------------------------------------+-------------------------------------------------------------------+
+| Read while the core is not ready               | Returns zero data and sets the error bit.                         |
++------------------------------------------------+-------------------------------------------------------------------+
+| ``rst_n`` rises during a transfer              | Served if it rises at least 10 ns before the first ``spi_clk``    |
+|                                                | edge, ignored if it rises after that edge. It must not rise in    |
+|                                                | the 10 ns before the first edge.                                  |
++------------------------------------------------+-------------------------------------------------------------------+
+| ``spi_cs_n`` rises after a write's edge 48     | The write completes. The request and its data are held by         |
+|                                                | registers that only ``rst_n`` resets.                             |
++------------------------------------------------+-------------------------------------------------------------------+
+| Stray marker                                   | Counted in ``STRAY_MARKERS`` and ignored.                         |
++------------------------------------------------+-------------------------------------------------------------------+
+| Two markers in a row at a new phase            | Relock at the second. That frame is not processed and frames in   |
+|                                                | flight are dropped. Words of the old phase can be launched up to  |
+|                                                | the eighth edge after the edge that registers the second marker,  |
+|                                                | and output is then empty until the next frame leaves two frames   |
+|                                                | later.                                                            |
++------------------------------------------------+-------------------------------------------------------------------+
 
 Minimum reset lengths
 ---------------------

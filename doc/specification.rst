@@ -36,7 +36,7 @@ A frame is 2,048 core cycles and holds 1,024 word slots. Slot ``s`` of a frame
 occupies cycles ``2s`` and ``2s + 1``. The two receive lanes carry one word per
 slot: lane A carries bits 31:24 in the first cycle and bits 23:16 in the second,
 lane B carries bits 15:8 and then 7:0. ``rx_frame`` is high in the first cycle
-of slot 0.
+of slot 0. Every cycle in which ``rx_frame`` is high is a marker.
 
 Hough transform
 ~~~~~~~~~~~~~~~
@@ -142,9 +142,9 @@ the relock marker, so that frame is not processed and leaves empty, and the
 next frame is the first processed one. Frames that are not processed do not
 vote, are not scanned, and leave as empty slots with ``tx_frame`` low. Frames in
 flight at a relock are dropped: the output may still carry words of the old
-phase for up to 8 cycles after the edge that registers the relock marker, and
-is zero after that until the first processed frame leaves. Markers count
-towards a lock while the sweep runs.
+phase in the launches up to the eighth edge after the edge that registers the
+relock marker, and is zero from the ninth edge until the first processed frame
+leaves. Markers count towards a lock while the sweep runs.
 
 Pipeline
 --------
@@ -249,10 +249,13 @@ SPI transfer     ``spi_cs_n`` high                    the SPI bit counter and sh
 
 The chip reset asserts asynchronously everywhere. It is released into the
 ``rx_clk`` domain by a two-flop synchronizer, so the core leaves reset on the
-second ``rx_clk`` edge after ``rst_n`` rises. The SPI domain has no
-synchronizer because ``spi_clk`` runs only during a transfer. ``spi_cs_n`` must
-be high when ``rst_n`` rises. A transfer during which ``rst_n`` rises after
-the first ``spi_clk`` edge is ignored, because bits were lost.
+second ``rx_clk`` edge after ``rst_n`` rises. The third edge is the first that
+registers an input. The SPI domain has no synchronizer because ``spi_clk`` runs
+only during a transfer. A transfer is served if ``rst_n`` rises at least 10 ns
+before its first ``spi_clk`` edge, and ignored if ``rst_n`` rises after that
+edge. ``rst_n`` must not rise in the 10 ns before the first edge, because a
+rise close to that edge can release the transfer-valid flag and the bit
+counter in different cycles.
 
 The SPI domain has two reset groups. The bit counter, the shift registers and
 the transfer-valid flag are held in reset while ``rst_n`` is low or
@@ -277,7 +280,8 @@ Core ready
 The core-ready flag is high when the ``rx_clk`` reset has been released and the
 last SPI request has been acknowledged. It is synchronized into the SPI domain.
 While it is low, writes are refused and reads return zero, and the sticky
-error bit is set. The error bit is returned in the status byte of every read.
+error bit is set. Every read returns in its status byte the error bit as it
+stood before its edge 16.
 
 Modes
 ~~~~~
@@ -303,8 +307,10 @@ It runs with a solid background (all zeros, then all ones) and a checkerboard
 background (0x55555555 at even addresses, 0xAAAAAAAA at odd). The banks are
 tested first through port A and then through port B. The buffer macros run in
 the port A pass. One pass is 10 operations per address, so each background
-takes 10,240 cycles and the whole test 40,960 cycles plus a few cycles of entry
-and exit.
+takes 10,240 cycles and the whole test 40,960 cycles. With entry, exit and the
+five-stage read pipeline, ``STATUS.bist_done`` rises 40,969 ``rx_clk`` edges
+after the edge at which the start write lands, and the datapath leaves reset
+at the next edge if soft reset has been cleared.
 
 Every read port's output is registered at the macro's pins and compared there
 with the expected data, because a read leaves only about 1.4 ns at the slow
@@ -312,8 +318,9 @@ corner. One fail bit per port runs to the controller, which records the first
 failing macro, port and address.
 
 BIST is started by writing ``BIST_CONTROL.start`` while ``CONTROL.soft_reset``
-is 1. A start while soft reset is 0 is refused and sets
-``STATUS.bist_refused``. The controller holds ``MEN`` and ``BIST_MEN`` low for
+is 1. A start while soft reset is 0 and BIST is idle is refused and sets
+``STATUS.bist_refused``. A start while BIST runs is ignored, whatever
+``CONTROL.soft_reset`` is. The controller holds ``MEN`` and ``BIST_MEN`` low for
 one cycle on each side of every change of ``BIST_EN``, as the macro datasheet
 requires.
 

@@ -143,9 +143,9 @@ lost. ``relock`` is high in the cycle in which the relock marker is
 registered, and at the next edge ``htt_peak`` stops a scan in flight and the
 count pipeline behind it: the list that the scan would clear or fill keeps its
 entries and its count as they stood at the edge that registered the marker, and
-the other list is kept. The readout already in
-the corridor pipeline leaves on ``tx_data`` up to 8 cycles after the relock
-marker is registered.
+the other list is kept. The readout already in the corridor pipeline is
+launched on ``tx_data`` up to the eighth edge after the edge that registers the
+relock marker, and ``tx_data`` is zero from the ninth edge.
 
 htt_regs
 --------
