@@ -54,8 +54,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=random +case=random1",
-      "+test=random +case=random2",
-      "+test=random +case=random3",
+      "+test=random +case=random2,random3",
       "+test=edges",
       "+test=peaks +case=peaks",
       "+test=tables +case=tables",
@@ -63,7 +62,8 @@
       "+test=spi",
       "+test=markers +case=markers",
       "+test=bist",
-      "+test=bist_fault +sram_fault=2c5"
+      "+test=bist_fault +sram_fault=2c5",
+      "+test=relock"
     ]
   },
   "spec": "doc/specification.rst",

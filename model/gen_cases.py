@@ -44,6 +44,7 @@ class Case:
         self.words = {}
         self.markers = set(range(0, self.cycles, FRAME_CYCLES))
         self.events = []
+        self.lists_alternate = True
 
     def start(self, frame):
         return FRAME_CYCLES * (frame + self.lead)
@@ -108,7 +109,7 @@ def simulate(case):
     blocks = blocks_of(nominal)
     empty = all(not entries and not overflow for _, _, entries, overflow in blocks)
     for index, (_, list_index, _, _) in enumerate(blocks):
-        if list_index != index % 2 and not empty:
+        if list_index != index % 2 and not empty and case.lists_alternate:
             raise AmbiguousCase("%s: block %d is list %d" % (case.name, index, list_index))
     return config, stimulus, nominal, open_edges
 
@@ -566,6 +567,52 @@ def lists():
     return case
 
 
+def relock():
+    rng = random.Random(17)
+    case = Case("relock", 4, min_count=1, width=0)
+    for number in range(ROWS):
+        case.geometry[number] = (16384 * (number % 4), 64, 0, 511)
+
+    # Relock A lands in the scan of frame 4 and relock B 4 cycles into frame
+    # 5 of the next phase, just ahead of the clear of list 0. The relocks
+    # after B come before any scan starts, so both lists stay for the reads.
+    relock_a = case.start(5) + 1000
+    relock_b = relock_a + 5 * FRAME_CYCLES + 4
+    relocks = [relock_a, relock_b] + [relock_b + 4000 * step for step in range(1, 4)]
+    case.cycles = relocks[-1] + 2600
+
+    # Keep the phase markers up to the stray, then pair the stray with the relock
+    phases = [0] + relocks + [case.cycles]
+    case.markers = set()
+    for start, end in zip(phases, phases[1:]):
+        stray = end - FRAME_CYCLES if end in relocks else end
+        case.markers |= set(range(start, stray, FRAME_CYCLES))
+        if end in relocks:
+            case.markers |= {stray, end}
+    case.lists_alternate = False
+
+    # Lay 20 isolated seeds a frame on bins near 36 j, with bins 360 to 612
+    # left empty, so that the list of relock A stands still around the relock
+    centers = [24 + 36 * j for j in range(10)] + [616 + 36 * j for j in range(10)]
+    for start, end in zip(phases, phases[1:]):
+        for frame_start in range(start, end, FRAME_CYCLES):
+            slots = rng.sample(range(SLOTS), 2 * len(centers))
+            for center, slot in zip(centers, slots):
+                angle = center + rng.randint(-8, 8)
+                word = make_word(1, 4 * rng.randrange(16) + angle // 256, angle % 256, rng.randrange(256),
+                                 rng.randint(1, 500))
+                if frame_start + 2 * slot + 1 < end:
+                    case.put_at(frame_start + 2 * slot, word)
+
+            # Add low words, kept only on a peak's bin
+            for slot in slots[len(centers):]:
+                word = make_word(0, rng.randrange(ROWS), rng.randrange(256), rng.randrange(256),
+                                 rng.randint(1, 500))
+                if frame_start + 2 * slot + 1 < end:
+                    case.put_at(frame_start + 2 * slot, word)
+    return case
+
+
 def all_cases():
     return [
         workload(),
@@ -579,6 +626,7 @@ def all_cases():
         conflict(),
         resets(),
         lists(),
+        relock(),
     ]
 
 

@@ -635,22 +635,8 @@ module htt_tb;
     endcase
   endtask
 
-  // Play one case: configuration, sweep wait, traffic with its checks
-  task automatic play_case(input string name, input bit workload, input int track_reads, input bit configure = 1'b1);
-    int next_event;
-    int next_frame;
-    int window_start;
-    int window_end;
-    int event_cycle;
-    load_case(name);
-    find_launches();
-    note($sformatf("case %s: %0d frames leave", name, launch_count));
-
-    // Walk through the lists of a case whose frames repeat the same seeds
-    track_sweep = (name == "lists");
-    track_next = '{0, 0};
-    foreach (track_seen[list, entry])
-      track_seen[list][entry] = 1'b0;
+  // Configure the chip for a loaded case, wait for the sweep, start its traffic
+  task automatic start_case(input string name, input bit configure);
     if (configure) begin
       // Reset first, because the configuration leaves out words that are 0
       chip_reset(20.0);
@@ -675,6 +661,34 @@ module htt_tb;
     check_mode = CheckCase;
     check_from_edge = case_start_edge;
     note($sformatf("traffic of %s starts", name));
+  endtask
+
+  // Run the traffic of a case to its end and stop comparing
+  task automatic finish_case(input string name);
+    wait_for_edge(case_start_edge + case_length);
+    wait_cycles(2);
+    source_mode = SourceIdle;
+    check_mode = CheckOff;
+    note($sformatf("traffic of %s done, %0d cycles compared, %0d errors", name, case_length, error_count));
+  endtask
+
+  // Play one case: configuration, sweep wait, traffic with its checks
+  task automatic play_case(input string name, input bit workload, input int track_reads, input bit configure = 1'b1);
+    int next_event;
+    int next_frame;
+    int window_start;
+    int window_end;
+    int event_cycle;
+    load_case(name);
+    find_launches();
+    note($sformatf("case %s: %0d frames leave", name, launch_count));
+
+    // Walk through the lists of a case whose frames repeat the same seeds
+    track_sweep = (name == "lists");
+    track_next = '{0, 0};
+    foreach (track_seen[list, entry])
+      track_seen[list][entry] = 1'b0;
+    start_case(name, configure);
     next_event = 0;
     next_frame = 0;
     while (next_event < event_length || next_frame < launch_count) begin
@@ -714,11 +728,7 @@ module htt_tb;
       note($sformatf("frame %0d of %s: track list checked, %0d errors so far", next_frame, name, error_count));
       next_frame++;
     end
-    wait_for_edge(case_start_edge + case_length);
-    wait_cycles(2);
-    source_mode = SourceIdle;
-    check_mode = CheckOff;
-    note($sformatf("traffic of %s done, %0d cycles compared, %0d errors", name, case_length, error_count));
+    finish_case(name);
     if (track_sweep)
       check_sweep_complete(name);
     if (workload)
@@ -850,6 +860,7 @@ module htt_tb;
   `include "htt_tb_spi.svh"
   `include "htt_tb_bist.svh"
   `include "htt_tb_quiet.svh"
+  `include "htt_tb_relock.svh"
 
   // Main sequence
   initial begin : main
@@ -937,6 +948,8 @@ module htt_tb;
         run_quiet(1'b0);
       "quiet_bist":
         run_quiet(1'b1);
+      "relock":
+        run_relock((case_list == "") ? "relock" : case_list);
       default:
         fail({"unknown test ", test_name});
     endcase
