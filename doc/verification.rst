@@ -62,8 +62,8 @@ Plusargs                                  What it checks                        
                                           in each stable window, and the workload figures below.
 ``+test=random +case=random1``            Random traffic with tracks laid as lines of seeds, positive curvature     DR1
                                           steps.
-``+test=random +case=random2``            As random1 with negative curvature steps.
-``+test=random +case=random3``            As random1 with mixed curvature steps.
+``+test=random +case=random2,random3``    As random1 with negative curvature steps (random2), then with mixed
+                                          ones (random3).
 ``+test=edges``                           Cases ``edges`` and ``conflict``: bins 0, 1, 1,022 and 1,023, slot 1,023   DR1, R2
                                           and slot 0 of the next frame on one bin, consecutive seeds on one bin,
                                           out-of-range bins, and the slot-0 vote that reads while the other page
@@ -86,6 +86,14 @@ Plusargs                                  What it checks                        
                                           entry of both track lists read in a stable window.
 ``+test=bist_fault +sram_fault=2c5``      The BIST fault sequence below: a stuck cell at word 0x2C5 of every        DR11
                                           macro, and every port's fail bit seen in ``BIST_FAIL_MAP``.
+``+test=relock``                          The ``relock`` case: 20 isolated seeds a frame. Relock A lands while the  DR8
+                                          scan is at bin 497, in a stretch of empty bins, and relock B 4 cycles
+                                          into a frame, ahead of the clear of the list that its scan would fill.
+                                          Three more relocks follow before any scan starts. ``TRACK_STATUS`` is
+                                          read before and after each of A and B and must not change, the entry
+                                          beyond A's count reads 0, and after B the kept list's 20 entries and
+                                          the one beyond are compared with the model. Output compared cycle by
+                                          cycle, and ``STRAY_MARKERS`` at the end.
 ========================================  ========================================================================  ====================
 
 Test-mode runs
@@ -344,8 +352,7 @@ Run                                        Result    Figures
 =========================================  ========  =============================================================
 ``+test=workload +case=workload``          pass      ``words_per_kcycle 500``, ``latency_cycles 4105``
 ``+test=random +case=random1``             pass
-``+test=random +case=random2``             pass
-``+test=random +case=random3``             pass
+``+test=random +case=random2,random3``     pass
 ``+test=edges``                            pass
 ``+test=peaks +case=peaks``                pass
 ``+test=tables +case=tables``              pass
@@ -357,13 +364,18 @@ Run                                        Result    Figures
 ``+test=bist_fault +sram_fault=2c5``       pass      ``BIST_RESULT`` ``0x000102c5``, ``BIST_FAIL_MAP``
                                                      ``0x0007ffff``, ``bist_done`` seen 41,189 cycles after the
                                                      start
+``+test=relock``                           pass      38,139 checks. It fails at both relocks with the peak finder,
+                                                     frame control and core of ``282b998``
 =========================================  ========  =============================================================
 
-Together the runs simulate for 18.9 s by the sign-off command's figure
-``rtl_simulation_s`` (``make signoff`` from a clean checkout of ``e1c15ea``),
-against its limit of 40 s; run one after another by hand from that build's
-bench binary they took 18.3 s. The longest, ``+test=resets``, took 3.7 s,
-and ``+test=spi`` 2.5 s. An earlier bench took 25 s in the sign-off bench check
+Together the runs simulate for 25.5 s by the sign-off command's figure
+``rtl_simulation_s``, against its limit of 40 s. That is the sign-off run of
+``--only lock,design,bench,coverage,mutants`` on commit ``1d1e93f``, on four
+cores shared with the coverage and mutant checks. The longest,
+``+test=resets``, took 4.4 s, ``+test=spi`` 3.1 s and ``+test=relock`` 1.9 s.
+Before the relock run, ``make signoff`` from a clean checkout of ``e1c15ea``
+read 18.9 s, and the runs took 18.3 s one after another by hand from that
+build's bench binary. An earlier bench took 25 s in the sign-off bench check
 on two cores and 29 s on its default count.
 
 Each check was seen to fail once on a bad input. A copy of ``random1`` with
