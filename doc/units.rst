@@ -76,8 +76,11 @@ then drives ``scan_valid``, ``scan_addr`` and ``scan_page_out`` to all banks so
 that bin ``a`` is read at edge 2,053 + 2a. It takes the banks' counts, decides
 the peaks, clears the list at edge 2,057 and writes peaks at edge 2,058 + 2a,
 and those of bin 1,023 at edge 4,103. ``relock`` stops the scan and its count
-pipeline at the next edge and takes no clear and no count in its own cycle, so
-a relock leaves both lists as they stand (see ``htt_frame``).
+pipeline at the next edge and takes no clear and no count in its own cycle. A
+clear that took effect at the edge that registered the relock marker is undone
+in that cycle, from the counts saved at the clear, and the cycle's entry writes
+are blocked. A relock so leaves both lists as they stood before it (see
+``htt_frame``).
 
 ===================  =====  ========  ========================================================
 Port                 Dir    Width     Function
@@ -105,8 +108,8 @@ htt_frame
 ---------
 
 Frame lock, frame numbering, the datapath reset and the sweep. Every output but
-``relock`` is registered, and ``relock`` is decoded from registers only. Cycle ``c`` of a frame is the cycle that ends at edge ``c + 1`` of
-that frame.
+``relock`` is registered, and ``relock`` is decoded from registers only. Cycle
+``c`` of a frame is the cycle that ends at edge ``c + 1`` of that frame.
 
 ===================  =====  ========  ========================================================
 Port                 Dir    Width     Function
@@ -141,9 +144,9 @@ enables at the next edge, and ``sweep_valid`` rises at that edge. The sweep
 takes port B ahead of the bank operations still in flight, so their writes are
 lost. ``relock`` is high in the cycle in which the relock marker is
 registered, and at the next edge ``htt_peak`` stops a scan in flight and the
-count pipeline behind it: the list that the scan would clear or fill keeps its
-entries and its count as they stood at the edge that registered the marker, and
-the other list is kept. The readout already in the corridor pipeline is
+count pipeline behind it. The list that the scan would clear or fill keeps its
+entries and its count as they stood before the edge that registered the marker,
+so a clear due at that same edge is undone, and the other list is kept. The readout already in the corridor pipeline is
 launched on ``tx_data`` up to the eighth edge after the edge that registers the
 relock marker, and ``tx_data`` is zero from the ninth edge.
 

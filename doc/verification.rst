@@ -89,6 +89,8 @@ Plusargs                                  What it checks                        
 ``+test=relock``                          The ``relock`` case: 20 isolated seeds a frame. Relock A lands while the  DR8
                                           scan is at bin 497, in a stretch of empty bins, and relock B 4 cycles
                                           into a frame, ahead of the clear of the list that its scan would fill.
+                                          Then the ``relock_edge`` case, the same with relock B 9 cycles into the
+                                          frame, registered at the edge of that clear.
                                           Three more relocks follow before any scan starts. ``TRACK_STATUS`` is
                                           read before and after each of A and B and must not change, the entry
                                           beyond A's count reads 0, and after B the kept list's 20 entries and
@@ -364,8 +366,10 @@ Run                                        Result    Figures
 ``+test=bist_fault +sram_fault=2c5``       pass      ``BIST_RESULT`` ``0x000102c5``, ``BIST_FAIL_MAP``
                                                      ``0x0007ffff``, ``bist_done`` seen 41,189 cycles after the
                                                      start
-``+test=relock``                           pass      38,139 checks. It fails at both relocks with the peak finder,
-                                                     frame control and core of ``282b998``
+``+test=relock``                           pass      76,283 checks. The ``relock`` case fails at both relocks with
+                                                     the peak finder, frame control and core of ``282b998``, and
+                                                     ``relock_edge`` fails at relock B with the peak finder of
+                                                     ``04e735b`` (list 0 read empty)
 =========================================  ========  =============================================================
 
 Together the runs simulate for 25.5 s by the sign-off command's figure

@@ -567,17 +567,18 @@ def lists():
     return case
 
 
-def relock():
+def relock(name="relock", offset_b=4):
     rng = random.Random(17)
-    case = Case("relock", 4, min_count=1, width=0)
+    case = Case(name, 4, min_count=1, width=0)
     for number in range(ROWS):
         case.geometry[number] = (16384 * (number % 4), 64, 0, 511)
 
-    # Relock A lands in the scan of frame 4 and relock B 4 cycles into frame
-    # 5 of the next phase, just ahead of the clear of list 0. The relocks
-    # after B come before any scan starts, so both lists stay for the reads.
+    # Relock A lands in the scan of frame 4 and relock B offset_b cycles into
+    # frame 5 of the next phase: at 4 just ahead of the clear of list 0, at 9
+    # at the clear's own edge. The relocks after B come before any scan
+    # starts, so both lists stay for the reads.
     relock_a = case.start(5) + 1000
-    relock_b = relock_a + 5 * FRAME_CYCLES + 4
+    relock_b = relock_a + 5 * FRAME_CYCLES + offset_b
     relocks = [relock_a, relock_b] + [relock_b + 4000 * step for step in range(1, 4)]
     case.cycles = relocks[-1] + 2600
 
@@ -627,6 +628,7 @@ def all_cases():
         resets(),
         lists(),
         relock(),
+        relock("relock_edge", 9),
     ]
 
 

@@ -265,6 +265,35 @@ module htt_peak #(
   assign overflow_sum = {1'b0, overflow_q[fill_page_q]} + 9'(fill_sum - 7'(fill_next));
   assign overflow_next = overflow_sum[8] ? 8'd255 : overflow_sum[7:0];
 
+  // Keep the counts of the list that a clear empties
+  // A relock marker registered at the edge of the clear cannot stop it, so the
+  // relock puts the counts back and blocks that cycle's entry writes.
+  logic       cleared_q;
+  logic       saved_page_q;
+  logic [5:0] saved_entries_q;
+  logic [7:0] saved_overflow_q;
+  logic       restore;
+
+  assign restore = relock & cleared_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared_q        <= 1'b0;
+      saved_page_q     <= 1'b0;
+      saved_entries_q  <= '0;
+      saved_overflow_q <= '0;
+    end else if (dp_reset) begin
+      cleared_q        <= 1'b0;
+    end else begin
+      cleared_q <= clear_pending_q & ~relock;
+      if (clear_pending_q) begin
+        saved_page_q     <= fill_page_q;
+        saved_entries_q  <= entries_q[scan_page_q];
+        saved_overflow_q <= overflow_q[scan_page_q];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_page_q <= 1'b0;
@@ -275,9 +304,15 @@ module htt_peak #(
       entries_q   <= '0;
       overflow_q  <= '0;
     end else if (relock) begin
-      // Keep the lists as they stand at the relock: a clear or a count of the
-      // dropped frame's scan in this cycle is not taken, and an entry written
-      // in this cycle lies beyond the count.
+      // Keep the lists as they stand before the relock: a clear or a count of
+      // the dropped frame's scan in this cycle is not taken, a clear at the
+      // marker's own edge is undone, and an entry written in this cycle lies
+      // beyond the count.
+      if (cleared_q) begin
+        fill_page_q             <= saved_page_q;
+        entries_q[fill_page_q]  <= saved_entries_q;
+        overflow_q[fill_page_q] <= saved_overflow_q;
+      end
     end else if (clear_pending_q) begin
       fill_page_q             <= scan_page_q;
       entries_q[scan_page_q]  <= '0;
@@ -304,7 +339,7 @@ module htt_peak #(
       // an asynchronous reset only on a clock or reset edge
       htt_clock_gate u_gate (
         .clk        (clk),
-        .enable     ((entry_write[e] & (fill_page_q == 1'(list))) | ~rst_n),
+        .enable     ((entry_write[e] & (fill_page_q == 1'(list)) & ~restore) | ~rst_n),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
       );

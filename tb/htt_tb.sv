@@ -949,7 +949,7 @@ module htt_tb;
       "quiet_bist":
         run_quiet(1'b1);
       "relock":
-        run_relock((case_list == "") ? "relock" : case_list);
+        run_relock_list((case_list == "") ? "relock,relock_edge" : case_list);
       default:
         fail({"unknown test ", test_name});
     endcase

@@ -165,3 +165,14 @@
 
     finish_case(name);
   endtask
+
+  // Play each relock case from its own chip reset
+  task automatic run_relock_list(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        run_relock(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask

@@ -10,6 +10,7 @@ module htt_frame_tb;
   logic        bist_hold;
   logic        marker;
   logic        dp_reset;
+  logic        relock;
   logic        datapath_reset;
   logic        locked;
   logic [15:0] stray_count;

@@ -12,6 +12,7 @@ module htt_peak_tb #(
   logic                 clk;
   logic                 rst_n;
   logic                 dp_reset;
+  logic                 relock;
   logic                 scan_start;
   logic                 scan_page;
   logic [4:0]           min_count;
@@ -35,6 +36,7 @@ module htt_peak_tb #(
     .clk           (clk),
     .rst_n         (rst_n),
     .dp_reset      (dp_reset),
+    .relock        (relock),
     .scan_en       (1'b0),
     .scan_start    (scan_start),
     .scan_page     (scan_page),
@@ -291,6 +293,7 @@ module htt_peak_tb #(
     end
     rst_n = 1'b0;
     dp_reset = 1'b0;
+    relock = 1'b0;
     scan_start = 1'b0;
     scan_page = 1'b0;
     min_count = 5'd3;
