@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 8
 # A Python with the klayout module
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-k floorplan macros scan pdn place stitch resize cts route eco diodes finish views signoff \
+.PHONY: all synth synth-k floorplan macros scan pdn place stitch resize cts route eco diodes straps finish views signoff \
   check-floorplan clean-flow
 
 all: place
@@ -60,9 +60,13 @@ eco: route
 
 # Antenna diodes on the nets into SRAM inputs, by the router's ratio plus the pins' own (flow/diodes.tcl)
 diodes: eco
-	THREADS=4 STAGE_OUTPUT=$(B)/final.odb $(STAGE) diodes openroad flow/diodes.tcl $(B)/final_eco.odb
+	THREADS=4 STAGE_OUTPUT=$(B)/diodes.odb $(STAGE) diodes openroad flow/diodes.tcl $(B)/final_eco.odb
 
-finish: diodes
+# Top mesh straps widened to the ring's width after routing, for static drop (flow/straps.tcl)
+straps: diodes
+	THREADS=4 STAGE_OUTPUT=$(B)/final.odb $(STAGE) straps openroad flow/straps.tcl $(B)/diodes.odb
+
+finish: straps
 	STAGE_OUTPUT=$(B)/final.gds $(STAGE) finish sh flow/finish.sh $(B)/final.odb flow/finish.tcl flow/fill.py flow/stream.py
 
 views: finish

@@ -1,5 +1,5 @@
 # Antenna diodes on the nets into SRAM inputs, on the ECO's routed result
-# usage: FLOW_BUILD=build/flow openroad flow/diodes.tcl   (reads final_eco.odb, writes final.odb)
+# usage: FLOW_BUILD=build/flow openroad flow/diodes.tcl   (reads final_eco.odb, writes diodes.odb)
 #
 # The router's antenna check (check_antennas), which the sign-off command reads too, does not add
 # a macro pin's own cumulative ratio (ANTENNAMAXAREACAR in the macro's LEF: the wiring inside
@@ -186,4 +186,4 @@ if {$markers != 0 || $antennas != 0} {
   puts "ERROR: the diodes' routing left $markers markers and $antennas antenna nets"
   exit 1
 }
-write_db $build/final.odb
+write_db $build/diodes.odb
