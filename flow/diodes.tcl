@@ -1,4 +1,4 @@
-# Antenna diodes on the nets into SRAM inputs, on the ECO's routed result
+# Antenna diodes on the nets into SRAM and standard cell inputs, on the ECO's routed result
 # usage: FLOW_BUILD=build/flow openroad flow/diodes.tcl   (reads final_eco.odb, writes diodes.odb)
 #
 # The router's antenna check (check_antennas), which the sign-off command reads too, does not add
@@ -7,7 +7,10 @@
 # B_DIN[2] at 211.9 where the router read 196.13 and the LEF gives 15.47 for the pin
 # (runs/drc_1_antenna_decks.rst). Here each SRAM input pin whose router ratio, on a layer not yet
 # protected by a junction, plus the pin's own ratio comes within diode_margin percent of the
-# limit gets an sg13g2_antennanp beside it, and only those nets are routed again.
+# limit gets an sg13g2_antennanp beside it, and only those nets are routed again. Standard cell
+# inputs are judged by the router's ratio alone with the same margin: on the tenth pass the
+# stricter deck read a clock gate's SCE at 200.29 where the router read 199.37
+# (runs/signoff_16_tenth_pass.rst).
 source [file dirname [info script]]/common.tcl
 
 set diode_margin 10
@@ -57,6 +60,9 @@ while {[gets $file line] >= 0} {
     set own [expr {[dict exists $own_ratio $key] ? [dict get $own_ratio $key] : {}}]
     if {$own ne ""} {
       incr judged
+    } elseif {[string match sg13g2_* $master]} {
+      # A standard cell input has no own ratio; the margin covers the decks' own area sums
+      set own 0.0
     }
   } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
     set last_cumulative {}
@@ -74,7 +80,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "diodes: $judged macro input pins judged, [dict size $flagged] near or over the limit"
+puts "diodes: $judged macro input pins and every standard cell input judged, [dict size $flagged] near or over the limit"
 if {$judged == 0} {
   puts "ERROR: no macro input pin found in the router's report"
   exit 1
@@ -113,7 +119,7 @@ foreach pin [dict keys $flagged] {
   set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
   set macro [$block findInst $inst_name]
   if {$macro eq "NULL"} {
-    puts "ERROR: no macro $inst_name"
+    puts "ERROR: no instance $inst_name"
     exit 1
   }
   set iterm [$macro findITerm $pin_name]
@@ -121,8 +127,11 @@ foreach pin [dict keys $flagged] {
   set box [$iterm getBBox]
   set mbox [$macro getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  # The pins lie on the macro's lower edge (R0) or upper edge (MX)
-  if {abs([$box yMin] - [$mbox yMin]) < abs([$box yMax] - [$mbox yMax])} {
+  # A standard cell's diode starts on the cell's own row and legalization moves it beside
+  # the cell; an SRAM pin lies on the macro's lower edge (R0) or upper edge (MX)
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    set y [$mbox yMin]
+  } elseif {abs([$box yMin] - [$mbox yMin]) < abs([$box yMax] - [$mbox yMax])} {
     set y [expr {[$mbox yMin] - $row_height}]
   } else {
     set y [$mbox yMax]
