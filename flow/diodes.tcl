@@ -188,6 +188,19 @@ check_supply_pins
 set_thread_count $route_thread_count
 detailed_route -output_drc $build/diodes.drc.rpt -verbose 1
 set_thread_count $thread_count
+
+# Repair a net that its new route left over the rule, as the ECO's rounds do
+# On the tenth pass the route around a standard cell's diode left a second gate of that net at
+# 202.34 on Metal4.
+for {set round 0} {$round < $antenna_iterations && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  set_thread_count $route_thread_count
+  detailed_route -output_drc $build/diodes.drc.rpt -verbose 1
+  set_thread_count $thread_count
+}
 set markers [router_markers $build/diodes.drc.rpt]
 set antennas [check_antennas -report_file $build/diodes.after.antenna.rpt]
 puts "diodes: router markers $markers, antenna nets $antennas"
