@@ -129,7 +129,7 @@ gate of port B's ``BIST_MEN`` removed (``b_bist_men & ~1'b0``), ``quiet_bist``
 fails at 220,425 ns. The twelve runs of the design description pass on both
 changed copies, which is why the mutants of those gates survived before.
 With them the coverage check reads 99.4% of lines and 99.3% of branches, where
-the twelve runs alone reach 99.4% and 97.8%. The gate-level check runs only the
+the twelve runs alone reach 99.4% and 97.9%. The gate-level check runs only the
 twelve runs of the design description. The two runs take 0.2 s and 0.6 s.
 
 Case runs
@@ -372,15 +372,12 @@ Run                                        Result    Figures
                                                      ``04e735b`` (list 0 read empty)
 =========================================  ========  =============================================================
 
-Together the runs simulate for 25.5 s by the sign-off command's figure
-``rtl_simulation_s``, against its limit of 40 s. That is the sign-off run of
-``--only lock,design,bench,coverage,mutants`` on commit ``1d1e93f``, on four
-cores shared with the coverage and mutant checks. The longest,
-``+test=resets``, took 4.4 s, ``+test=spi`` 3.1 s and ``+test=relock`` 1.9 s.
-Before the relock run, ``make signoff`` from a clean checkout of ``e1c15ea``
-read 18.9 s, and the runs took 18.3 s one after another by hand from that
-build's bench binary. An earlier bench took 25 s in the sign-off bench check
-on two cores and 29 s on its default count.
+Together the runs simulate for 29.0 s by the sign-off command's figure
+``rtl_simulation_s``, against its limit of 40 s, in ``make signoff`` from a
+clean checkout of ``35e7e71``. There ``+test=relock`` plays its two cases, and
+``random2`` and ``random3`` play in one run. Before the relock run, the
+twelve runs read 18.9 s in ``make signoff`` from a clean checkout of
+``e1c15ea``.
 
 Each check was seen to fail once on a bad input. A copy of ``random1`` with
 one expected output bit changed failed at that cycle, the same copy with one
@@ -407,8 +404,8 @@ expires. The fault run catches BIST compare paths and BIST clock gates
 disabled in one bank or port. The register sweep catches a geometry write
 decode that also writes ``GEOMETRY_B[34]``, and the track-list reads of the
 ``lists`` case catch a read decode that returns the wrong entry. These mutants
-survive (sign-off run of the branch ``trial-22-quiet-macros`` on the clean
-checkout of ``e1c15ea``'s build, and of the commit that merged it):
+survive (``make signoff`` from a clean checkout of ``35e7e71``, the same five
+as before the relock changes):
 
 ==============================================================  ===============================================================
 Mutant                                                          Reason it survives

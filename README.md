@@ -64,6 +64,23 @@ small for the pads and bank rows:
 
 ## Status
 
+**Not signed off at this commit.** The RTL of 35e7e71 (a relock stops the
+peak finder's scan and keeps both track lists) and the constraints of 04e735b
+(the macros' own BIST enable registers held in `func` and `bist`) need a new
+layout, the tenth pass. `make signoff` from a clean checkout of 35e7e71 gave
+`SIGNOFF FAIL htt: 27 passed; failed: ir` (static drop on VDD 1.6615% against
+1.6%, along the spine) and the own antenna check failed (the stricter deck, 8
+markers at one clock gate's `SCE` input, 200.29 against 200). The mesh straps
+widened to 20 um after routing (4d41084) brought the drop under the limit but
+left 2 TM2.b markers where two straps met a pad's feed; 1529722, 81ecf9c and
+1a5e7ab widen the straps inside the core only and put antenna diodes on
+standard cell inputs near the limit too; their run is in progress.
+The ninth pass's sign-off below is of the
+RTL and constraints before those changes, and no longer stands for the tree.
+
+## Status of the ninth pass
+
+
 The design is **signed off** by the sign-off command on the ninth pass
 ([runs/signoff_14_ninth_pass.rst](runs/signoff_14_ninth_pass.rst)), and
 `make signoff` from a clean checkout of e1c15ea passed again, with the own
