@@ -377,7 +377,8 @@ Together the runs simulate for 29.0 s by the sign-off command's figure
 clean checkout of ``35e7e71``. There ``+test=relock`` plays its two cases, and
 ``random2`` and ``random3`` play in one run. Before the relock run, the
 twelve runs read 18.9 s in ``make signoff`` from a clean checkout of
-``e1c15ea``.
+``e1c15ea``. The figure moves with the machine's load: the sign-off run of
+``1a5e7ab``, beside other runs, read 33.6 s.
 
 Each check was seen to fail once on a bad input. A copy of ``random1`` with
 one expected output bit changed failed at that cycle, the same copy with one

@@ -417,6 +417,42 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_15_antenna_check
+   * - working build of 04e735b (relock stops the scan, the macros' BIST enable registers held), from synthesis; not signed off: own clock skew 0.644 ns
+     - views, own clock report
+     - +0.12 (ECO)
+     - 0 (ECO)
+     - +0.04 (global routing, fast)
+     - 0
+     - 0
+     - 
+     - signoff_16_tenth_pass
+   * - tenth pass, clean checkout of 35e7e71 (the restore of a clear at the relock edge added): ``make signoff`` from an empty build; failed only ``ir`` (VDD 1.6615%)
+     - sign-off (SIGNOFF FAIL, ir)
+     - +0.296 (sign-off)
+     - 0 (sign-off)
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_16_tenth_pass
+   * - mesh straps widened end to end (4d41084), on a copy of the clean checkout's build from the diode stage on; ir passed, failed only drc (2 TM2.b) and the own antenna check
+     - sign-off (SIGNOFF FAIL, drc)
+     - +0.279 (sign-off)
+     - 0 (sign-off)
+     - +0.077 (sign-off, fast)
+     - 0
+     - 2 TM2.b (sign-off DRC)
+     - 52.9 % (stitched)
+     - signoff_16_tenth_pass
+   * - tenth pass (1a5e7ab): straps widened inside the core, diodes at standard cell inputs too (43 in all), on a copy of the clean checkout's build from the diode stage on
+     - sign-off (SIGNOFF PASS)
+     - +0.267 (sign-off)
+     - 0 (sign-off)
+     - +0.078 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_16_tenth_pass
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the
