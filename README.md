@@ -237,7 +237,7 @@ case layouts (`make check-antenna-case`) and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of 238218c with an empty HOME it passed (8 of 8 steps) in 345 seconds on 15 cores, beside a sign-off run and a layout run.
+placed database. In a fresh clone of 98c32c7 with an empty HOME it passed (8 of 8 steps) in 253 seconds on 15 cores with nothing beside it (238218c: 345 seconds, beside a sign-off run and a layout run).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make eco`, `make diodes` (antenna diodes at SRAM and standard cell
