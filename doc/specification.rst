@@ -369,24 +369,35 @@ The RTL was frozen at commit ``c21f42a``. From there an RTL change needs a reaso
 failing test, and the change names it. No report of the first full pass through
 layout and sign-off asked for one.
 
-One RTL change has been made since (commit ``85de1a8``), on a report: the sign-off timing report of
-the ECO at commit ``f9959ed`` read -0.754 ns of setup at the slow corner in
-``func`` from the corridor filter's stage-3 bins (``bin_3_q``) through the
-32-entry list compare and the keep decision to the transmit register
-(``second_half_q``), with 1.3 ns of that in repeaters across the core. The
-filter now registers its keep decision and the word (stage 4) before the
-transmit unit, which adds one cycle: a word leaves 4,105 cycles after it
-arrives, inside the two frames plus at most ten cycles of the requirements.
+Four RTL changes have been made since. This list is the one record of them:
 
-A second RTL change, made after the fourth full pass, answers the sign-off timing report of the
-fourth pass's routed database with the ECO of commit ``b096fe5``: setup at the slow
-corner in ``func`` read -0.332 ns from the corridor's list select
-(``readout_list``) through the list compare and the 32-way OR of the entries'
-matches to the registered keep decision, 2.7 ns of it in that OR and the threshold
-term. Stage 4 now registers the 32 matches, the nonzero flag and the threshold flag
-(34 registers in place of the one decision register), and the decision is formed
-from them in the same cycle, ahead of the transmit unit's masks. The ports see the
-same cycles: the latency stays 4,105 cycles.
+- ``85de1a8``, on the sign-off timing report of the ECO at commit ``f9959ed``:
+  setup at the slow corner in ``func`` read -0.754 ns from the corridor
+  filter's stage-3 bins (``bin_3_q``) through the 32-entry list compare and the
+  keep decision to the transmit register (``second_half_q``), 1.3 ns of it in
+  repeaters across the core. The filter registers its keep decision and the
+  word (stage 4) before the transmit unit, which adds one cycle: a word leaves
+  4,105 cycles after it arrives, inside the two frames plus at most ten cycles
+  of the requirements.
+- ``f738e53``, on the sign-off timing report of the ECO at commit ``b096fe5``:
+  setup at the slow corner in ``func`` read -0.332 ns from the corridor's list
+  select (``readout_list``) through the list compare and the 32-way OR of the
+  entries' matches to the registered keep decision, 2.7 ns of it in that OR and
+  the threshold term. Stage 4 registers the 32 matches, the nonzero flag and the
+  threshold flag (34 registers in place of the one decision register), and the
+  decision is formed from them in the same cycle, ahead of the transmit unit's
+  masks. The latency stays 4,105 cycles.
+- ``04e735b``, on a failing test of the relock (case ``relock``, a relock
+  during a scan and a relock four cycles into a frame): ``htt_frame`` brings
+  out ``relock``, and at the next edge the peak finder stops its scan and its
+  count pipeline and takes no clear or count, so both track lists are kept
+  (Frame lock).
+- ``35e7e71``, on a failing test of the relock (case ``relock_edge``, the
+  relock marker registered at the edge of a list clear): the peak finder saves
+  a list's counts when it clears it, and a relock in the next cycle puts them
+  back and blocks that cycle's entry writes, so the clear is undone.
+
+The ports and the latency are unchanged by the last two.
 
 The outline was fixed at the freeze. The floorplan sizes the core for 52.0% utilization by the
 synthesized cells with their scan twins and the macros, and ``make

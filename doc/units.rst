@@ -145,8 +145,9 @@ takes port B ahead of the bank operations still in flight, so their writes are
 lost. ``relock`` is high in the cycle in which the relock marker is
 registered, and at the next edge ``htt_peak`` stops a scan in flight and the
 count pipeline behind it. The list that the scan would clear or fill keeps its
-entries and its count as they stood before the edge that registered the marker,
-so a clear due at that same edge is undone, and the other list is kept. The readout already in the corridor pipeline is
+entries and its count as they stood after the edge that registered the marker,
+except that a clear at that edge is undone, and the other list is kept. The
+readout already in the corridor pipeline is
 launched on ``tx_data`` up to the eighth edge after the edge that registers the
 relock marker, and ``tx_data`` is zero from the ninth edge.
 

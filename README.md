@@ -24,15 +24,9 @@ review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 ## Design freeze
 
 The RTL was frozen at commit c21f42a: from there an RTL change needs a reason
-from a report, a review or a failing test. Four changes have been made since.
-Two came from sign-off timing reports and moved registers in the corridor filter
-(85de1a8, f738e53): the filter registers its 32 list matches and two flags, forms
-the keep decision after them, and registers the decision and the word before the
-transmit unit, so the latency grew from 4,104 to 4,105 cycles (specification,
-Design freeze). Two came from failing tests of the relock (04e735b, 35e7e71): a
-relock now stops the peak finder's scan and its count pipeline and keeps both
-track lists, also when the relock marker is registered at the edge of a list
-clear. The ports and the latency are unchanged by these two. The outline was fixed at the freeze, sized for 52.0% utilization of the core by the
+from a report, a review or a failing test. Four changes have been made since;
+the specification lists them with their commits and reasons (specification,
+Design freeze). The outline was fixed at the freeze, sized for 52.0% utilization of the core by the
 synthesized cells with their scan twins and the macros; the floorplan holds it
 (`core_outline` in `flow/settings.tcl`) and fails if that is off the site and
 row grid or too small for the pads and bank rows:
@@ -46,8 +40,13 @@ Every pass from the fifth on, the tenth included, holds this outline.
 
 ## Status
 
-The design is **signed off** by the sign-off command on the tenth pass:
-`SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`, and every own check passed
+The design is **not yet signed off**. The requirements count it signed off
+when `make signoff`, rebuilding every level from a clean checkout, gives
+SIGNOFF PASS at every level and the project's own scripts pass; no clean
+checkout of the final commit has run it yet. The tenth pass gave
+`SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`
+and every own check passed, at 1a5e7ab on a copy of the build of a clean
+checkout of 35e7e71 with the stages up to the ECO reused by their input hashes
 ([runs/signoff_16_tenth_pass.rst](runs/signoff_16_tenth_pass.rst)). The tenth
 pass is the first layout of the RTL in which a relock stops the peak finder's
 scan and keeps both track lists (specification, Frame lock), and of the
@@ -86,13 +85,13 @@ paths untimed at 10 ns. No earlier ECO script or metal patch is left outside
 the flow: every stage that built the ninth pass built the tenth, with the two
 stages above added.
 
-Closed: every target in the table. Open: `make signoff` from a clean checkout
+Closed: every target in the table but the first. Open: `make signoff` from a clean checkout
 of 1a5e7ab, which the project's rule for sign-off asks for, has not run; the
 known weaknesses below stand.
 
 | Target | Limit | Measured on the tenth pass | Status |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS htt: 28 passed | met |
+| Sign-off verdict | SIGNOFF PASS from a clean checkout | SIGNOFF PASS htt: 28 passed, on the reused build of a clean checkout of 35e7e71; a clean checkout of 1a5e7ab or later not run | open |
 | Bench on RTL, 12 runs | every run passes | 16 of 16 items (twelve runs, `rtl_simulation_s` 33.6 s against 40 s, beside other runs) | met |
 | Full-rate voting | >= 500 words per 1,000 cycles | 500 (`bench_words_per_kcycle`) | met |
 | Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (`bench_latency_cycles`) | met |
