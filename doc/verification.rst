@@ -372,13 +372,13 @@ Run                                        Result    Figures
                                                      ``04e735b`` (list 0 read empty)
 =========================================  ========  =============================================================
 
-Together the runs simulate for 29.0 s by the sign-off command's figure
+Together the runs simulate for 22.5 s by the sign-off command's figure
 ``rtl_simulation_s``, against its limit of 40 s, in ``make signoff`` from a
-clean checkout of ``35e7e71``. There ``+test=relock`` plays its two cases, and
-``random2`` and ``random3`` play in one run. Before the relock run, the
-twelve runs read 18.9 s in ``make signoff`` from a clean checkout of
-``e1c15ea``. The figure moves with the machine's load: the sign-off run of
-``1a5e7ab``, beside other runs, read 33.6 s.
+clean checkout of ``4044b3a``, with one hand DRC run beside it. There
+``+test=relock`` plays its two cases, and ``random2`` and ``random3`` play in
+one run. The figure moves with the machine's load: the clean checkout of
+``35e7e71`` read 29.0 s beside a layout run, and the sign-off run of
+``1a5e7ab``, beside other runs, 33.6 s.
 
 Each check was seen to fail once on a bad input. A copy of ``random1`` with
 one expected output bit changed failed at that cycle, the same copy with one

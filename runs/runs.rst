@@ -453,6 +453,15 @@ extraction. Area is the placed cell and macro area over the core.
      - 0 (sign-off routing rules pass)
      - 52.9 % (stitched)
      - signoff_16_tenth_pass
+   * - clean checkout of 4044b3a (the RTL, constraints and flow of 1a5e7ab): ``make signoff`` from an empty build, 177.6 minutes; databases identical to the tenth pass's, GDS but for its dates
+     - sign-off (SIGNOFF PASS)
+     - +0.267 (sign-off)
+     - 0 (sign-off)
+     - +0.078 (sign-off, fast)
+     - 0
+     - 0 (sign-off routing rules pass)
+     - 52.9 % (stitched)
+     - signoff_17_clean_checkout
 
 The flow's own slack reports left out path groups whose names hold a space until commit
 2708639, so its figures before that commit miss the SPI-to-core bound (``path delay``); the

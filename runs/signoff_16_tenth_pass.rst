@@ -216,7 +216,9 @@ Not run
 -------
 
 * ``make signoff`` from a clean checkout of ``1a5e7ab``: the pass reused the clean
-  checkout's stages up to the ECO by their hashes.
-* The kit's extra DRC rules on the tenth pass's GDS.
+  checkout's stages up to the ECO by their hashes. A clean checkout of ``4044b3a``, with
+  the same RTL, constraints and flow, ran it later (runs/signoff_17_clean_checkout.rst).
+* The kit's extra DRC rules on the tenth pass's GDS (its rule tables ran later by hand,
+  runs/signoff_17_clean_checkout.rst).
 * The skew round of the ECO, and any change to the clock tree: the working build of
   ``04e735b`` shows that the own skew limit can fail on a netlist change alone.

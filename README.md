@@ -40,13 +40,15 @@ Every pass from the fifth on, the tenth included, holds this outline.
 
 ## Status
 
-The design is **not yet signed off**. The requirements count it signed off
-when `make signoff`, rebuilding every level from a clean checkout, gives
-SIGNOFF PASS at every level and the project's own scripts pass; no clean
-checkout of the final commit has run it yet. The tenth pass gave
-`SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`
-and every own check passed, at 1a5e7ab on a copy of the build of a clean
-checkout of 35e7e71 with the stages up to the ECO reused by their input hashes
+The design is **signed off**: `make signoff` from a clean checkout of 4044b3a,
+rebuilding every level from an empty build, gave
+`SIGNOFF PASS htt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`,
+and every own check passed
+([runs/signoff_17_clean_checkout.rst](runs/signoff_17_clean_checkout.rst)).
+Commits after 4044b3a change only documents and run records. That run is the
+tenth pass, first built on the RTL, constraints and flow of 1a5e7ab on a copy
+of the build of a clean checkout of 35e7e71, with the stages up to the ECO
+reused by their input hashes
 ([runs/signoff_16_tenth_pass.rst](runs/signoff_16_tenth_pass.rst)). The tenth
 pass is the first layout of the RTL in which a relock stops the peak finder's
 scan and keeps both track lists (specification, Frame lock), and of the
@@ -72,10 +74,13 @@ the flow of c84f402 and closed the ECO in two rounds, but gave
   new routes leave over the rule as the ECO's rounds do: 43 diodes on the tenth pass (6 at SRAM inputs, 36 at standard cell inputs, 1 from the repair).
 
 Those stages, finish, the views, the whole sign-off command and the own checks
-ran at 1a5e7ab on a copy of the clean checkout's build, whose stages up to the
-ECO were up to date by their input hashes (runs/signoff_16_tenth_pass.rst). A
-clean checkout of 1a5e7ab has not run `make signoff`. Later commits change only
-documents and run records.
+ran at 1a5e7ab on a copy of the clean checkout's build of 35e7e71, whose stages
+up to the ECO were up to date by their input hashes
+(runs/signoff_16_tenth_pass.rst). The clean checkout of 4044b3a, which holds
+the same RTL, constraints and flow, then rebuilt every stage: its databases
+from synthesis to the final one are identical byte for byte to that build's,
+and its GDS differs only in the dates of writing
+(runs/signoff_17_clean_checkout.rst).
 
 The ninth pass, signed off before it on the RTL and constraints of 282b998
 (runs/signoff_14_ninth_pass.rst, runs/signoff_15_antenna_check.rst), is
@@ -85,14 +90,12 @@ paths untimed at 10 ns. No earlier ECO script or metal patch is left outside
 the flow: every stage that built the ninth pass built the tenth, with the two
 stages above added.
 
-Closed: every target in the table but the first. Open: `make signoff` from a clean checkout
-of 1a5e7ab, which the project's rule for sign-off asks for, has not run; the
-known weaknesses below stand.
+Closed: every target in the table. Open: the known weaknesses below.
 
-| Target | Limit | Measured on the tenth pass | Status |
+| Target | Limit | Measured on the tenth pass (clean checkout of 4044b3a) | Status |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS from a clean checkout | SIGNOFF PASS htt: 28 passed, on the reused build of a clean checkout of 35e7e71; a clean checkout of 1a5e7ab or later not run | open |
-| Bench on RTL, 12 runs | every run passes | 16 of 16 items (twelve runs, `rtl_simulation_s` 33.6 s against 40 s, beside other runs) | met |
+| Sign-off verdict | SIGNOFF PASS from a clean checkout | SIGNOFF PASS htt: 28 passed, `make signoff` from a clean checkout of 4044b3a | met |
+| Bench on RTL, 12 runs | every run passes | 16 of 16 items (twelve runs, `rtl_simulation_s` 22.5 s against 40 s, beside one hand DRC run) | met |
 | Full-rate voting | >= 500 words per 1,000 cycles | 500 (`bench_words_per_kcycle`) | met |
 | Fixed latency | 4,096 to 4,106 cycles | 4,105 for every word (`bench_latency_cycles`) | met |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 97.9% of branches by the twelve runs; 99.3% of branches with the two test-mode runs of the extra bench | met |
@@ -113,31 +116,37 @@ known weaknesses below stand.
 | Virus power, typical | recorded | 220.55 mW (macros 90.7, pads 77.5, clock 25.9, logic 15.4, registers 11.1); 218.11 mW on the ninth pass | recorded |
 | Static IR drop at virus power | <= 1.6% per rail | VDD 1.444% (17.3 mV), VSS 1.058% (12.7 mV); 1.6615% on VDD before the straps were widened | met, 0.16 points of margin |
 | Density | deck's limits | no window under or over its limit | met |
-| DRC | none | 0 markers from the kit's deck (591 rules) and the density rules; the extra rules not run (see Known weaknesses) | met, extra rules outside the command |
+| DRC | none | 0 markers from the kit's deck (591 rules) and the density rules; the extra rules outside the command, four of their six decks run by hand without a marker (see Known weaknesses) | met, extra rules outside the command |
 | LVS | match | 26 of 26 items | met |
 | TopMetal2 wide spacing (own check) | 5 um between wide lines | 0 TM2.bR violations | met |
 | Clock trunk on Metal5 (own check) | every trunk net on Metal5 under its rule, at most 15 um on another horizontal layer | PASS, 1,624 of 1,680 um on Metal5 | met |
 | Scan shift, four-state reset (own checks) | pass on final netlist | 4 chains of 1,701 and 1,702 flops shift both patterns; 8,856 reset cycles, none unknown | met |
 | Die area (goal) | the outline of the freeze | 10,799,915 um2 (`die_area_um2` 1.08e+07) | met |
 
-Every figure in the table is from the run of 1a5e7ab on the clean checkout's
-build (runs/signoff_16_tenth_pass.rst): the sign-off command's report and
+Every figure in the table is from `make signoff` on the clean checkout of
+4044b3a (runs/signoff_17_clean_checkout.rst): the sign-off command's report and
 `runs/signoff.csv`, which that run recorded, and the own checks of
-`make signoff-checks` after it. The BIST enable paths were read by hand
-from its views with OpenSTA (same record).
+`make signoff-checks` after it. Its figures equal those of the run of 1a5e7ab
+on the reused build (runs/signoff_16_tenth_pass.rst) but for
+`rtl_simulation_s` (33.6 s there, beside other runs). The BIST enable paths
+were read by hand with OpenSTA from the views of the run of 1a5e7ab, whose
+netlist, SDC and SPEF equal the clean checkout's but for their dates (same
+records).
 
 ## Known weaknesses
 
 - The kit's extra DRC rules (among them its well, latch-up and minimum-area
   rules) are left out of the sign-off run, as a release of over 10,000 cells
   leaves them out: run flat on one core they had not finished after four hours
-  and 45 minutes on the first full pass. On the ninth pass's GDS the command
+  and 45 minutes on the first full pass. On the tenth pass's GDS the command
   with the extra rules switched on ended four of its six extra decks with no
-  marker, while the well, implant and gate part and the latch-up rules `LU.c`
-  and `LU.c1` had not finished when stopped after 170 minutes, and the kit's
-  whole deck in deep mode found nothing but the 906 Pad.fR markers at the kit's
-  pads in its 37 rule tables (runs/signoff_15_antenna_check.rst). Those hand
-  runs are not the command's verdict, and none was run on the tenth pass's GDS.
+  marker (the latch-up rules `LU.a`, `LU.d`, `LU.d1` and the metal, fill and
+  via rules), while the well, implant and gate part and the latch-up rules
+  `LU.c` and `LU.c1` had not finished when stopped after 60 minutes; the kit's
+  37 rule tables in deep mode found nothing but the 906 Pad.fR markers at the
+  kit's pads, and its full rule set had not ended after 255 minutes
+  (runs/signoff_17_clean_checkout.rst). Those hand runs are not the command's
+  verdict.
 - The own clock skew has little margin and depends on the netlist more than
   the flow controls: 0.560 ns at slow in every mode on the tenth pass (limit
   0.6 ns; 0.572 ns before the diodes and straps), from the peak finder's entry-table registers behind their
@@ -167,13 +176,15 @@ from its views with OpenSTA (same record).
   (runs/flow_17_incremental_eco.rst). The near-limit rule for macro inputs
   uses one threshold, 0.565 ns, for every input, though `A_BIST_EN` and `A_DLY`
   have a 1 ns limit.
-- The ECO's session leaves a global-routing congestion report (one gcell over
-  its capacity by one track) under a file name of unreadable characters in the
-  folder that it runs from. The likely cause, read in OpenROAD's global router
-  source and not reproduced alone: the router keeps the name given to
-  `global_route -end_incremental -congestion_report_file` as a pointer to the
-  command's argument, which is freed when the command returns. The stray file
-  carries no result that the flow reads.
+- The ECO's session has left a global-routing congestion report (one gcell
+  over its capacity by one track) under a file name of unreadable characters in
+  the folder that it runs from, in the clean checkout of e1c15ea among others;
+  the clean checkout of 4044b3a left none. The likely cause, read in OpenROAD's
+  global router source and not reproduced alone: the router keeps the name
+  given to `global_route -end_incremental -congestion_report_file` as a pointer
+  to the command's argument, which is freed when the command returns, so what
+  it writes depends on what reuses that memory. The stray file carries no
+  result that the flow reads.
 - The SPI request fields into `rx_clk` are bounded at 15 ns on the argument of
   doc/constraints.rst (two `rx_clk` periods after the toggle's arrival, less
   5 ns); no simulation checks that margin.
@@ -236,7 +247,7 @@ case layouts (`make check-antenna-case`) and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of 98c32c7 with an empty HOME it passed (8 of 8 steps) in 253 seconds on 15 cores with nothing beside it (238218c: 345 seconds, beside a sign-off run and a layout run).
+placed database. In a fresh clone of 4044b3a with an empty HOME it passed (8 of 8 steps) in 243 seconds on 15 cores, beside two hand DRC runs (98c32c7: 253 seconds with nothing beside it).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make eco`, `make diodes` (antenna diodes at SRAM and standard cell
@@ -248,13 +259,11 @@ session a corner), `make signoff` (a clean rebuild to GDS, then
 `make signoff-checks`), `make check-antenna` (both antenna decks on the final
 GDS), and the unit benches with `tests/unit/run.sh`.
 
-`make signoff` from a clean checkout of 35e7e71 (before the strap stage) took
-about 163 minutes to the end of the sign-off command on 15 cores, beside a
-working-build run for its first two hours: synthesis to global routing 17.3,
-detailed routing 41.5, the ECO 56.0, the diode stage 5.3, finish 8.4, views
-2.3, the sign-off command about 33, then the own checks about 40 (the antenna decks, beside the layout runs)
-(runs/signoff_16_tenth_pass.rst). On the clean checkout of e1c15ea, with
-nothing as heavy beside it, it took 144.5 minutes (runs/signoff_15_antenna_check.rst).
+`make signoff` from a clean checkout of 4044b3a took 177.6 minutes on 15
+cores, beside one hand DRC run: synthesis to global routing 13.0, detailed
+routing 34.9, the ECO 48.7, the diode stage 12.7, the strap stage 1.4, finish
+7.4, views 1.9, the sign-off command 31.8, then the own checks 26.4 (the
+antenna decks) (runs/signoff_17_clean_checkout.rst).
 
 The project needs these tools on the path: `signoff` (the sign-off command;
 only its SIGNOFF PASS signs the design off), Yosys with read_slang,
