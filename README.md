@@ -182,8 +182,8 @@ records).
   the clean checkout of 4044b3a left none. The likely cause, read in OpenROAD's
   global router source and not reproduced alone: the router keeps the name
   given to `global_route -end_incremental -congestion_report_file` as a pointer
-  to the command's argument, which is freed when the command returns, so what
-  it writes depends on what reuses that memory. The stray file carries no
+  to the command's argument, which is freed when the command returns, so the
+  name that it writes under depends on what reuses that memory. The stray file carries no
   result that the flow reads.
 - The SPI request fields into `rx_clk` are bounded at 15 ns on the argument of
   doc/constraints.rst (two `rx_clk` periods after the toggle's arrival, less
@@ -247,7 +247,7 @@ case layouts (`make check-antenna-case`) and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of 4044b3a with an empty HOME it passed (8 of 8 steps) in 243 seconds on 15 cores, beside two hand DRC runs (98c32c7: 253 seconds with nothing beside it).
+placed database. In a fresh clone of c31be04 with an empty HOME it passed (8 of 8 steps) in 373 seconds on 15 cores with nothing beside it (4044b3a: 243 seconds, beside two hand DRC runs).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make eco`, `make diodes` (antenna diodes at SRAM and standard cell
