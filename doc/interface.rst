@@ -165,7 +165,8 @@ outcome.
 | BIST start while BIST runs                     | Ignored, whatever ``soft_reset`` is. ``bist_refused`` is not set. |
 +------------------------------------------------+-------------------------------------------------------------------+
 | Soft reset cleared while BIST runs             | BIST runs to its end. The datapath leaves reset at the edge after |
-|                                                | ``STATUS.bist_done`` rises, and then the bank sweep runs.         |
+|                                                | ``STATUS.bist_done`` rises, and then the bank sweep runs. A       |
+|                                                | marker registered at that edge counts (specification, Resets).    |
 +------------------------------------------------+-------------------------------------------------------------------+
 | Write while the core is not ready              | Refused, error bit set, nothing changes.                          |
 +------------------------------------------------+-------------------------------------------------------------------+

@@ -274,6 +274,14 @@ waits for two markers as after a chip reset. Memory BIST extends soft reset:
 the datapath stays in reset until BIST has ended and the macros have left BIST
 mode, even if ``CONTROL.soft_reset`` was cleared earlier.
 
+A marker registered at the edge at which the datapath leaves reset, the edge
+at which ``STATUS.datapath_reset`` falls, counts. The pad registers are reset
+by the chip reset alone and keep registering ``rx_frame`` under soft reset and
+BIST, and the frame lock takes that marker at the next edge. After a chip reset
+this edge is the third, the first that registers an input; after BIST it is the
+one given under Memory BIST; after soft reset is cleared without BIST it is the
+edge after the one at which the clearing write lands.
+
 Core ready
 ~~~~~~~~~~
 
