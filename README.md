@@ -247,7 +247,7 @@ case layouts (`make check-antenna-case`) and
 `signoff run signoff/htt.toml --only lock,design,bench,coverage,mutants`,
 and in parallel builds the chip through placement (`make place`), holds it
 to the floorplan (`make check-floorplan`) and runs `signoff --early` on the
-placed database. In a fresh clone of c31be04 with an empty HOME it passed (8 of 8 steps) in 373 seconds on 15 cores with nothing beside it (4044b3a: 243 seconds, beside two hand DRC runs).
+placed database. In a fresh clone of 866e0c4 with an empty HOME it passed (8 of 8 steps) in 312 seconds on 15 cores with nothing beside it (c31be04: 373 seconds).
 
 Other targets: `make synth-k` (trial synthesis at K = 6, 8 and 10),
 `make place`, `make route`, `make eco`, `make diodes` (antenna diodes at SRAM and standard cell
